@@ -175,7 +175,8 @@ accepted them.
 request. The block holds a credit counter for each channel. It is loaded with
 ``CREDIT.value`` when the configuration is first loaded after a ``clk_mp``
 reset, falls by a batch's length when the batch is granted, and rises by one
-for every cycle in which ``ch_credit[c]`` is high. A batch is granted only
+for every cycle in which ``ch_credit[c]`` is high. A returned credit can be
+used from the cycle after its pulse. A batch is granted only
 when the counter holds at least its length, so the whole batch always has
 room. The controller must reset its queue together with ``rst_mp_n`` and
 must never return more credits than it has received requests; the counter
@@ -217,7 +218,7 @@ round-robin order. A batch is granted only when its channel has the credits
 for it, and only when its window on the channel and on its slice starts no
 earlier than the previous batch on each ends.
 
-Uncontended, the first request of a batch leaves on ``ch_desc`` 6 cycles
+Uncontended, the first request of a batch leaves on ``ch_desc`` 7 cycles
 after its group is released and 5 cycles after the slice offers it.
 
 Ordering
@@ -260,9 +261,9 @@ and ``reg_wdata`` stable. The block answers with a one-cycle ``reg_ack``; a
 read returns its data in ``reg_rdata`` in the same cycle. The master holds
 the request until it sees ``reg_ack`` and must change or drop it in the next
 cycle: a request that is still high in the cycle after ``reg_ack`` is a new
-access. A read is answered in 2 or 3 ``clk_reg`` cycles. A write to a
+access. A read is answered in the third cycle of the request. A write to a
 configuration register is answered once the ``clk_mp`` side has taken the new
-configuration, about 10 ``clk_reg`` cycles; while ``rst_mp_n`` is asserted it
+configuration, about 7 ``clk_reg`` cycles; while ``rst_mp_n`` is asserted it
 waits until the ``clk_mp`` side has left reset. ``reg_ack`` stays low while
 ``rst_reg_n`` is asserted and while the register block reloads its copy after
 its own reset.
@@ -298,7 +299,7 @@ value, and the access is acknowledged as usual.
      - 0x00400100
      - [9:0] ``stream``: age limit of a stream group, default 256.
        [25:16] ``random``: age limit of other groups, default 64.
-       Each is refused if 0.
+       Each field is refused separately if 0.
    * - 0x03
      - ``BATCH``
      - RW
@@ -324,7 +325,8 @@ value, and the access is acknowledged as usual.
      - ``STATUS``
      - RO
      -
-     - [7:0] ``idle``: slice s is drained and empty.
+     - [7:0] ``idle``: slice s is drained and empty (0 while BIST runs
+       and while the slices are off).
        [15:8] ``bist_done``. [23:16] ``bist_fail``.
        [24] ``masks_active``: no mask change is pending.
        [25] ``powered``: the slices are out of reset and unclamped.
@@ -397,7 +399,8 @@ on VDD. The block answers the register port in every power state.
 Every request that was accepted before ``pwr_off_req`` rose is sent before
 ``pwr_off_ack`` rises. ``pwr_off_req`` must stay high until ``pwr_off_ack``
 has risen. After a ``clk_mp`` reset the block starts in power-up, and waits
-for ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0.
+for ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0, with ``pwr_off_ack`` = 1
+because the slices are clamped and held in reset.
 
 Resets
 ------
@@ -547,10 +550,12 @@ A stored offer is granted later in the same way, and ``dsc_valid`` rises 4
 cycles after the top's arbitration cycle. When the top grants a batch of
 length L to a slice in arbitration cycle t, it grants that slice's next batch
 in cycle t+L or later, so the windows of one slice follow each other without
-overlap and may abut. The same holds for the batches of one channel. A refused group is offered again later. The slice
+overlap and may abut. The same holds for the batches of one channel. A refused group is offered again later. A grant of a stored batch and the
+refusal of a new offer can arrive in the same cycle. The slice
 offers at most one group per bank at a time, and offers a bank's groups in
 the order in which they opened.
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.
-It is a register output and falls in the cycle after a request is taken.
+It is 0 while BIST runs. It is a register output and falls in the cycle after
+a request is taken.

@@ -1,0 +1,116 @@
+// Slice power sequencer
+module top_power_sequencer (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       off_request,
+  input  wire       switch_good,
+  input  wire [7:0] slice_idle,
+  input  wire       windows_idle,
+  output reg        slice_rst_n,
+  output reg        clamp_n,
+  output reg        drain,
+  output reg        off_ack,
+  output wire       powered,
+  output wire       slices_in_reset
+);
+
+  localparam [2:0] WAIT_SUPPLY = 3'd0;
+  localparam [2:0] HOLD_RESET = 3'd1;
+  localparam [2:0] RUN = 3'd2;
+  localparam [2:0] DRAIN_GUARD = 3'd3;
+  localparam [2:0] DRAIN_WAIT = 3'd4;
+  localparam [2:0] CLAMP = 3'd5;
+  localparam [2:0] ASSERT_RESET = 3'd6;
+  localparam [2:0] OFF = 3'd7;
+
+  wire off_request_sync;
+  wire switch_good_sync;
+  wire supply_ready;
+
+  reg [2:0] state;
+  reg [3:0] count;
+
+  // Synchronize the board controls
+  cell_sync u_off_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(off_request),
+    .q(off_request_sync)
+  );
+
+  cell_sync u_switch_good_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(switch_good),
+    .q(switch_good_sync)
+  );
+
+  assign supply_ready = switch_good_sync & ~off_request_sync;
+
+  // Step through the power states
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_SUPPLY;
+      count <= 4'd0;
+      slice_rst_n <= 1'b0;
+      clamp_n <= 1'b0;
+      drain <= 1'b0;
+      off_ack <= 1'b1;
+    end else begin
+      case (state)
+        WAIT_SUPPLY, OFF: begin
+          if (supply_ready) begin
+            state <= HOLD_RESET;
+            count <= 4'd15;
+          end
+        end
+        HOLD_RESET: begin
+          // Open the clamps for the last 4 of the 16 reset cycles, so the
+          // slice outputs settle at their reset values before reset ends.
+          count <= count - 4'd1;
+          if (count == 4'd4) begin
+            clamp_n <= 1'b1;
+          end
+          if (count == 4'd0) begin
+            state <= RUN;
+            slice_rst_n <= 1'b1;
+            off_ack <= 1'b0;
+          end
+        end
+        RUN: begin
+          if (off_request_sync) begin
+            state <= DRAIN_GUARD;
+            count <= 4'd3;
+            drain <= 1'b1;
+          end
+        end
+        DRAIN_GUARD: begin
+          // Ignore idle flags that were set before the slices saw the drain
+          count <= count - 4'd1;
+          if (count == 4'd0) begin
+            state <= DRAIN_WAIT;
+          end
+        end
+        DRAIN_WAIT: begin
+          if ((&slice_idle) & windows_idle) begin
+            state <= CLAMP;
+            clamp_n <= 1'b0;
+          end
+        end
+        CLAMP: begin
+          state <= ASSERT_RESET;
+          slice_rst_n <= 1'b0;
+        end
+        default: begin
+          state <= OFF;
+          drain <= 1'b0;
+          off_ack <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign powered = slice_rst_n & clamp_n;
+  assign slices_in_reset = ~slice_rst_n;
+
+endmodule
