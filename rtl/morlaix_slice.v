@@ -1,7 +1,7 @@
 // Morlaix request slice
 
 module morlaix_slice #(
-  parameter OPEN_ROWS = 4
+  parameter OPEN_ROWS = 3
 ) (
   input         clk_mp,
   input         rst_n,
