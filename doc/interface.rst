@@ -117,6 +117,8 @@ Top-level ports
 
 Every input is sampled on the rising edge of its clock and every output comes
 from a register clocked by the clock named, except ``scan_out`` in shift.
+``l2_ready`` and the slice outputs that reach the ports pass one clamp gate
+after their register.
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
 
 Request format
@@ -186,7 +188,7 @@ Batching and release
 --------------------
 
 Each L2 port has a slice of its own, and slice p sorts the requests of port
-p only. A slice keeps up to four *groups* per bank open at once, each
+p only. A slice keeps up to three *groups* per bank open at once (``OPEN_ROWS``), each
 collecting requests of one key. An accepted request joins the open,
 collecting group of its key, or opens a new group. A group is *released*, and
 takes no further requests, when the first of these is true:
@@ -197,7 +199,7 @@ takes no further requests, when the first of these is true:
   request continue a sequential stream (its line address one above a recent
   request of that port), or ``AGE.random`` otherwise,
 * the slice is draining (``CTRL.drain``, a hash-mask change, power-down),
-* a request arrives for a bank whose four open rows are all taken by
+* a request arrives for a bank whose three open rows are all taken by
   collecting groups; the oldest collecting group of that bank is then
   released at once, so the new row can open a group a few cycles later.
 
@@ -398,7 +400,8 @@ on VDD. The block answers the register port in every power state.
 
 Every request that was accepted before ``pwr_off_req`` rose is sent before
 ``pwr_off_ack`` rises. ``pwr_off_req`` must stay high until ``pwr_off_ack``
-has risen. After a ``clk_mp`` reset the block starts in power-up, and waits
+has risen, and the board must not remove VDD_SW before that. ``pwr_sw_good``
+must stay 1 while the slices are on. After a ``clk_mp`` reset the block starts in power-up, and waits
 for ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0, with ``pwr_off_ack`` = 1
 because the slices are clamped and held in reset.
 

@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. No flow or
+simulation was run for the review. Where a model or script named in the last
+column is not yet in the project, its row stays open until it is. A second reading of the plan found six
+more cases (S1 to S6). Every fix below is in the document *Plan* or in
+*Interface*. The last column names the test or run that checks the fix
+(bench runs by their ``+test`` name). Their results are recorded with the
+runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A slice held its batch request until it saw the answer two cycles
+       later, so one arbiter could grant it twice. The second grant wasted
+       a window and lost credits for good. A late grant to a withdrawn
+       request could also overlap the slice's current window.
+     - high
+     - Moot with the offer protocol. A slice raises ``bat_req`` for one
+       cycle per offer, and the top clears its own slot in the cycle in
+       which it grants, so an offer yields at most one grant. The top's
+       window count per slice keeps the windows of a slice apart. The
+       withdrawal and the early-offer rule are gone.
+     - the crossbar's window assertions and the final credit balance, in
+       every bench run
+   * - R2
+     - A request hit a group in I1 in the cycle in which the group reached
+       its age limit. The group was offered with the old length, so the
+       request appended in I2 was never sent and its index leaked.
+     - high
+     - A group stays unreleased while I2 holds a request that hit it, its
+       ``bat_len`` includes that request, and a released group takes no
+       appends. S1 completes the fix.
+     - ``order`` (one row paced around the age limit) and ``age``, and the
+       group-table pipeline model
+   * - R3
+     - With every open row of a bank waiting, or with no free index left, a
+       request taken while the registered ``l2_ready`` was high had nowhere
+       to go and was lost with the one behind it.
+     - high
+     - A two-entry skid buffer at I1. ``l2_ready`` is low while it holds
+       anything and while the free indices number fewer than the requests
+       in flight.
+     - ``five_rows`` and ``random`` (credit back-pressure). No run fills all
+       512 descriptor slots, so the free-slot part of the fix is not
+       exercised.
+   * - R4
+     - A reset of one domain alone toggled the configuration crossing and
+       loaded default masks under traffic, or left the ``clk_mp`` copy at
+       defaults (such as a credit value) that the registers no longer
+       showed.
+     - high
+     - Two four-phase handshakes with an idle reset state. A ``clk_mp``
+       reset is followed by a full send of the configuration before the
+       ports open, and a ``clk_reg`` reset by a load-back of the shadow.
+     - ``mp_reset``, ``reg_reset``
+   * - R5
+     - The mask-change guard looked at slice idle flags on ``clk_reg``. The
+       ports stayed open for tens of cycles before the masks arrived, so a
+       write and a later read of one line could take two channels and
+       reach DRAM out of order. With the slices off, the clamped idle flags
+       blocked every change.
+     - high
+     - The ``clk_mp`` side loads new masks only with the ports closed,
+       every slice empty or off and no slot or window active.
+       ``STATUS.masks_active`` shows when that has happened.
+     - ``masks`` (under traffic), ``power`` (masks written while off)
+   * - R6
+     - With ``clamp_n_q`` on a chain, the shifted data clamped every
+       slice's ``scan_out``. During power-up the slice came out of reset
+       before the clamps opened, so it could take a held L2 request several times
+       while its ``l2_ready`` was clamped.
+     - high
+     - ``scan_mode`` holds every clamp open. The clamps open in the last 4
+       of the 16 reset cycles, and the reset is released after them.
+     - scan shift simulation of all chains, four-state simulation of a
+       power cycle, and ``power``
+   * - R7
+     - Slice 7's ``l2_ready`` went down to a clamp in the south band and up
+       again to its north pin, about 440 um, against about 581 ps less the clock
+       arrival.
+     - high
+     - The ``l2_ready`` clamps are placed at the north edge. Port budgets
+       are now given after uncertainty, skew and derate.
+     - sign-off timing of the top, modes ``func`` and ``off``
+   * - R8
+     - The slice estimate left about 0.055 um2 for each cell other than a
+       flip-flop, smaller than any gate. With 0.08 um2 per cell, eight
+       slices and 12 um channels did not fit the die, and slice 7's L2
+       wires had no free stretch of the north edge.
+     - medium
+     - The slice is estimated at about 9,360 um2, and its shape is set so
+       that slice 7 fits under the keep-out with a band below it. The die
+       comes to about 505 x 252 um. The first synthesis replaces the
+       estimate.
+     - utilization and outline of the first placement, and the floorplan
+       check in CI
+   * - R9
+     - The cycle budget left out the derate on data and on the unshared
+       clock path, and the setup time, so it was about 55 ps too large. The
+       arbitration loop with about 450 um of wire then missed by up to
+       about 127 ps.
+     - medium
+     - The budget is about 965 ps, the request wire is held to about
+       260 um, and the matcher is placed in the middle of the band. The
+       offer protocol keeps this one-cycle path.
+     - timing of the placed trial netlist, and flat timing at sign-off
+   * - R10
+     - All SRAM pins are on the macro's left edge, so an R0 column at the
+       west side of the slice turned them toward the slice boundary.
+     - low
+     - The column stands on the east side in R0, pins toward the logic.
+     - the CI floorplan check (macro orientation)
+   * - S1
+     - Hits on one row in every cycle always left a request of that group
+       in I2, so the rule of R2 never let the group go. It was never
+       released and grew past ``BATCH.max``.
+     - high
+     - I1 counts the append in I2 and treats a full or aged group as
+       closed, so the next request to that row starts a new group.
+     - ``limits`` (back-to-back writes to one row at a batch limit of 16),
+       and the group-table pipeline model
+   * - S2
+     - Once the age counters saturated, two released groups of one row
+       looked equally old, and the slice could send the younger first, so
+       a read could pass a write to the same line.
+     - high
+     - Each bank keeps its groups in opening order. A bank offers its
+       oldest released group first and only one at a time, and after a
+       refusal it offers that group again before any younger one.
+     - ``order``, and the message model
+   * - S3
+     - At power-down the sequencer took an ``sts_idle`` that was set before
+       the slice saw ``cfg_drain``. A write accepted in that cycle was
+       still in the pipeline when the clamps closed, and was lost.
+     - high
+     - ``sts_idle`` is 1 only when ``cfg_drain`` has been registered,
+       ``l2_ready`` is low and the slice is empty. The sequencer and the
+       mask-change logic ignore ``sts_idle`` for 4 cycles after raising
+       the drain.
+     - ``power`` (writes arriving as the drain starts), and the four-state
+       power simulation
+   * - S4
+     - With one offer at a time, a slice whose offer waited for a busy
+       channel blocked its work for every other channel. A behavioural
+       model of eight slices sending 16-request batches to random channels
+       reached about 62% of the channel capacity, below the 90% goal.
+     - high
+     - The offer protocol. The top keeps a waiting batch for every slice
+       and channel and matches free channels to free slices in every
+       cycle. The same model gave an estimated 93 to 95%.
+     - ``random_hash`` measures the design but fails only below 40%.
+       ``workload`` holds the 90% goal.
+   * - S5
+     - A ``clk_reg`` reset while a mask change was pending loaded back the
+       active masks. The change then completed, so the registers showed
+       the old masks while the datapath used the new ones, and the next
+       configuration write sent the old masks back.
+     - high
+     - The ``clk_mp`` side completes the pending change, and the load-back
+       returns its target configuration. ``reg_ack`` stays low until the
+       load-back is done.
+     - ``reg_reset`` (reset during a pending mask change)
+   * - S6
+     - A request for a fifth row in a bank whose four rows were collecting
+       waited in the skid buffer, with the port closed, until the oldest
+       group reached its age limit (256 cycles for a stream group by
+       default).
+     - medium
+     - The bank's oldest collecting group is released at once.
+     - ``five_rows``
+   * - A1
+     - The offer protocol itself (one-cycle offers, a waiting batch per
+       slice and channel in the top, per-cycle matching, grants and
+       refusals, windows tracked in the top) replaced the held batch
+       request after the review above.
+     - open
+     - Needs its own review, in the same way as the plan, before the RTL
+       is frozen.
+     - the message model of offers, slots and refusals, the crossbar's
+       window assertions, ``order`` and ``random_hash``

@@ -1,0 +1,201 @@
+Integration notes
+=================
+
+You integrate Morlaix-SIL once for every HBM stack, so the six-stack GPU
+contains six copies of the same hardened block (``morlaix``). Each copy
+stands between the eight L2 ports of its partition and the eight channel
+controllers of its stack, and has its own clocks, resets, register port,
+power controls and scan ports. The copies share no state, and the eight
+slices inside each copy are already placed and connected.
+
+The ports, the registers and their behaviour are specified in the document
+*Interface*. These notes add what you need at the chip level.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and writes it to
+``build/handoff/``. The build directory is never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of the top and its eight slices. The kit has no
+       layout for the SRAM macro ``fakeregfile_128x64``, so its 40 instances
+       are empty cells in the GDS, and your DRC and LVS must treat the
+       macro as a black box.
+   * - LEF abstract
+     - outline with the north-east keep-out, pins, routing blockages and
+       power pins
+   * - Liberty
+     - timing model of the block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+       and FF (0.77 V, 0 C). The SRAM has a typical-only model and is
+       derated at the other corners, so paths through it are estimates.
+   * - netlist
+     - Verilog netlist of the top with the slice as a module of its own
+   * - SPEF
+     - parasitics of the routed top and slice
+   * - SDC
+     - constraints of the modes ``func``, ``shift`` and ``off``
+   * - UPF
+     - the domains VDD and VDD_SW, the clamps as isolation on VDD, and
+       VDD_SW switched outside the die
+   * - bump map
+     - bump positions and nets on the 50 um grid
+
+The README gives the sign-off status and the measured figures of the
+database that made the views, with its run.
+
+Floorplan at chip level
+-----------------------
+
+The block's outline is a 2:1 rectangle with a 50 x 50 um square removed at
+its north-east corner. That square is reserved for the voltage and thermal monitor and is
+closed to the block's cells and to M1 to M7. The block's signals use M1 to
+M7 and M8 and M9 carry its power grid, so leave no chip routing over it.
+
+The L2 ports are on the north edge, each above its slice, and the channel
+ports on the south edge, channel c under slice c. The register, power,
+clock, reset and scan ports are on the west edge. The L2 pins of port 7 are
+on the north edge just west of the keep-out. Place the channel controllers
+against the south edge, because the channel port budget assumes that they
+abut.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - supply
+     - use
+   * - VDD
+     - the top, always on while the block is used
+   * - VDD_SW
+     - the eight slices, switched by the board regulator. The die has no
+       power switch, and all eight slices share the one supply.
+   * - VSS
+     - common ground of both
+
+The bumps have a 50 um pitch. VDD_SW bumps sit over the slices, VDD bumps
+over the top's south band, and VSS bumps in the rows between. The bump map in the hand-off
+views gives every bump. The block keeps its static drop within 2.4% of each
+supply at peak power (3% at 1.25 times peak), measured from its bumps, so
+the drop in the package and the bumps themselves is yours. The peak load
+counts 3.0 mW for each of the 40 SRAMs.
+
+Power-down and power-up
+-----------------------
+
+The board regulator controls VDD_SW through three signals on ``clk_reg``.
+The power states are specified in *Interface*, section *Power states*. Use
+this sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - step
+     - board
+     - block
+   * - 1
+     - raises ``pwr_off_req`` and holds it high
+     - closes the L2 ports, sends every accepted request, clamps the slice
+       outputs and holds the slices in reset
+   * - 2
+     -
+     - raises ``pwr_off_ack``
+   * - 3
+     - drops VDD_SW, and drops ``pwr_sw_good`` while VDD_SW is not good
+     - answers the register port and holds ``l2_ready`` and ``ch_valid``
+       low
+   * - 4
+     - restores VDD_SW, raises ``pwr_sw_good`` once it is stable, and
+       drops ``pwr_off_req``
+     - keeps the slices in reset for 16 ``clk_mp`` cycles, opening the
+       clamps during the final 4, and then lets them out of reset
+   * - 5
+     -
+     - drops ``pwr_off_ack``. The L2 ports open after that.
+
+Never drop VDD_SW before ``pwr_off_ack`` is high. The clamps close only
+through this sequence, so a slice that loses its supply with the clamps open
+drives unknown values into the top.
+
+Read ``pwr_off_ack`` as an answer only while ``pwr_off_req`` is high. After
+a ``clk_mp`` reset the block starts in power-up, so ``pwr_off_ack`` is high
+until the slices leave reset. While ``rst_reg_n`` is asserted it reads 0,
+and the regulator must keep its state through a ``clk_reg`` reset.
+
+Channel controllers
+-------------------
+
+Reset every channel controller together with ``rst_mp_n``. That reset clears
+the block's credit counters, which reload ``CREDIT.value`` once the
+configuration has arrived. A controller must never return more credits than
+the requests it has received, and ``CREDIT.value`` must not exceed its queue
+depth. A credit returned in excess or a queue reset without ``rst_mp_n``
+breaks the credit balance for good.
+
+Clocks and resets
+-----------------
+
+Both clocks enter at the west edge. ``clk_mp`` runs at 900 MHz and
+``clk_reg`` at 100 MHz. ``clk_reg`` needs no phase relation to ``clk_mp``,
+because the block synchronizes every crossing. ``rst_mp_n`` and
+``rst_reg_n`` may be asserted at any time, alone or together. Both are
+asserted asynchronously and released through synchronizers inside the
+block.
+
+Port timing
+-----------
+
+The block is closed against these outside delays, counted from the clock at
+the block's pins. Your paths outside the block must fit in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - ports
+     - edge
+     - clock
+     - input and output delay
+   * - ``l2_*``
+     - north
+     - ``clk_mp``
+     - 500 ps (the L2 is on the far side of the die)
+   * - ``ch_*``
+     - south
+     - ``clk_mp``
+     - 390 ps (the controllers abut)
+   * - ``reg_*``, ``pwr_*``
+     - west
+     - ``clk_reg``
+     - 4.0 ns
+
+Every output comes from a register, so the block adds no combinational path
+between its ports.
+
+Scan
+----
+
+The block has 35 mux-D scan chains, shifted at 100 MHz on both clock ports
+with ``scan_en`` = 1 and ``scan_mode`` = 1. Chains 0 to 31 run through the
+slices, chains 32 and 33 through the ``clk_mp`` registers of the top, and
+chain 34 through its ``clk_reg`` registers. In scan mode the reset
+synchronizers are bypassed and every clamp is held open, so VDD_SW must be up
+for the whole test.
+
+The scan flip-flops have only an inverted output, so a chain may invert the
+shifted data. Take the inversion of each chain from the scan report of the
+netlist when you generate patterns. Tie ``scan_en`` and ``scan_mode`` to 0 in
+functional operation.
+
+Memory BIST is run from the register port, as described in *Interface*,
+section *Configuration changes under traffic*.

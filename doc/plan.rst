@@ -1,0 +1,715 @@
+Plan
+====
+
+Morlaix-SIL is the row-locality stream interleaver for one memory partition
+of the GPU. It stands between the eight L2 request ports of the partition and
+the eight channel controllers of one HBM stack. Every L2 port has a slice of
+its own. The slice orders the requests it takes by bank and DRAM row and
+holds them in SRAM, one linked list per group, until it offers each group of
+same-row requests to the top. The top maps each offered group to a channel
+by a hash, matches free channels to free slices, and streams every granted
+batch to its channel controller through an 8x8 crossbar. A GPU with six HBM
+stacks contains six copies of the block.
+
+The target is ASAP7, with ``clk_mp`` at 900 MHz in the SS corner
+(0.63 V, 100 C). The slices are on a switched supply (VDD_SW) and the top on
+VDD. In all, the block is planned at about 206,000 placed cells and 40 SRAMs.
+
+The behaviour at the ports and registers is specified in the document
+*Interface*. This plan says how the block is built to meet it.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 10 32
+
+   * - level
+     - module
+     - instances
+     - supply
+     - planned size (estimate)
+   * - top
+     - ``morlaix``
+     - 1
+     - VDD
+     - 14,000 cells of its own
+   * - slice (hardened)
+     - ``morlaix_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - VDD_SW
+     - 24,000 cells and 5 SRAMs each
+
+The top places one hardened slice eight times, so it instantiates the slice
+without parameter overrides. The parameter ``OPEN_ROWS`` sets the open rows
+per bank and gets its value inside the slice's own source file. It was
+planned at 4, and any value from 2 to 6 gives the same throughput. The first
+synthesis counted 20,422 slice cells with 2 open rows, 26,037 with 3 and
+31,400 with 4 (run ``synth-open-rows``), so ``OPEN_ROWS`` is 3, the value
+nearest the planned 24,000. A slice never needs an
+identity of its own. If one is ever needed it must come from tie-offs in the
+top, never from a parameter.
+
+The SRAM is the kit's ``fakeregfile_128x64``. It has one read and one write
+port with separate clocks (``rclk``, ``wclk``), a write mask per bit, and a size
+of 8.36 x 33.6 um. All its signal pins are on its left edge on M4, and VDD and
+VSS run across it as M4 stripes. Its Liberty view covers the typical
+corner only. Timing at the other corners applies a 10% derate to it, and any
+figure that depends on it is an estimate. The kit's simulation model does not match
+the macro's pins, so the project has its own model with the kit's pin names.
+The kit has no GDS for the macro, and the GDS merge is allowed to find no
+layout for it.
+
+Slice
+-----
+
+A request passes through the slice in this order: the stream detector and
+the group table on the way in, the descriptor store while it waits, and the
+scheduler and the output walk on the way out. The free list serves the
+store. Every slice output is driven by a register and every slice input ends in
+one, so the timing of the wire between slice and top is left entirely to the
+top.
+
+Intake and group table
+~~~~~~~~~~~~~~~~~~~~~~
+
+The group table holds ``OPEN_ROWS`` entries for each of the 16 banks. An
+entry describes one collecting group: its row, the head and tail index of its
+list, its count, its age, its stream flag and its state.
+
+An accepted request is handled in two stages. In I1 its row is compared with
+the open entries of its bank. In I2 it is written to the store and either
+appended to the group that it hit or used to open a new group. When two
+requests to one bank follow each other, the update that I2 makes is bypassed
+into the compare of I1, so I1 never works on a stale entry.
+
+I1 counts the append that is in I2 in the same cycle. A group whose count,
+with that append, has reached ``cfg_batch_max``, or whose age has reached its
+limit, is treated by I1 as closed. A request to the row of a closed group
+therefore opens a new group instead of hitting it. Without this rule, hits on
+every cycle to one row would hold its group open past ``BATCH.max``.
+
+``l2_ready`` is a register and cannot see the bank of the next request. A
+request whose bank has every open entry taken by a collecting group is moved
+into a two-entry skid buffer, where it waits until an entry of its bank is
+free. ``l2_ready`` is low while the skid buffer holds anything and while
+fewer free descriptor slots remain than requests in flight.
+
+Release
+~~~~~~~
+
+A released group takes no more requests. A group is released when the first
+of these holds:
+
+* its count, with any append in I2, reaches ``cfg_batch_max``,
+* its age reaches ``cfg_age_stream`` if its first request belonged to a
+  stream, or ``cfg_age_random`` otherwise,
+* ``cfg_drain`` is high,
+* a request arrives for a row that its bank has no entry for while every
+  entry of the bank is collecting (a fifth row with the planned four). The
+  oldest collecting group of that bank is then released at once, so that the
+  waiting request can open its group a few cycles later instead of holding
+  the port until an age limit.
+
+While I2 still holds a request that hit a group, that group stays
+unreleased, and its ``bat_len`` includes the request. Because I1 already treats a full or aged
+group as closed, this delays a release by at most one cycle.
+
+A released group leaves the table and waits, with its head index, length and
+key, in the opening order of its bank. A later request to the same row opens
+a new group, so one row can have several groups in flight. The throughput
+estimate in `Scheduler and offers`_ assumed room for 16 to 32 released groups
+in a slice.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+Five SRAMs hold the requests of a slice. Descriptor index ``i`` (0 to 511)
+is stored in SRAM ``i[8:7]`` at row ``i[6:0]``. The fifth SRAM holds the next
+pointers. Each of its rows has four 16-bit fields, and index ``i`` uses row
+``i[8:2]``, field ``i[1:0]``. An append writes the request at its new index and, in the
+same cycle, writes that index into the next-pointer field of the old tail
+through the write mask.
+
+A batch is sent by walking its list at one request a cycle. The read data of
+the pointer SRAM, with its field selected, is the read address of the next
+cycle, so this pointer chase is a one-cycle path inside the slice (see
+`Timing budgets`_). Every index is returned to the free list once it has
+been read.
+
+The design never relies on reading a row that is being written in the same
+cycle, except for distinct fields of the pointer SRAM. A walk and an append
+never touch the same list, because a released group takes no appends, so
+this case can only meet a neighbouring field. The simulation model returns
+the old row.
+
+Free list
+~~~~~~~~~
+
+The free list keeps one bit per index (512 bits). A pipelined find-first
+search keeps a four-entry queue of free indices filled. It allocates one index and takes one back
+in every cycle. Its registered count of free indices includes those in the
+queue, and intake compares it with the requests in flight.
+
+Stream detector
+~~~~~~~~~~~~~~~
+
+The stream detector has 16 entries, each holding the next line address that
+a sequential stream of the port is expected to use. A request that matches
+an entry belongs to a stream, and the entry moves on by one line. A request
+that matches nothing replaces the least recently used entry. A group takes
+its stream flag, and with it its age limit, from its first request.
+
+Scheduler and offers
+~~~~~~~~~~~~~~~~~~~~
+
+The slice offers each released group once, with a one-cycle ``bat_req`` and
+the group's number, key and length. The top answers every offer with a grant,
+with a refusal, or by keeping it as the waiting batch of that slice and
+channel and granting it later. The cycle-by-cycle timing is given in
+*Interface*, section *Offer, grant and refusal*. A refused group is offered
+again later.
+
+Each bank keeps its released groups in the order in which they opened. A
+bank offers its oldest released group first and has only one group offered
+at a time. A group counts as offered from its offer until it is granted.
+After a refusal the same group is the next offer of its bank, and while it
+waits in the top its bank offers nothing. Neither a refusal nor a wait in the
+top can therefore let a younger group of the bank overtake an older one, and
+two groups of one row leave in opening order whatever their ages. Among the
+banks that have a group ready to offer, the slice offers the one whose group
+is oldest.
+
+Because the top keeps a waiting batch for every slice and channel, a slice
+with work for several channels can have a batch queued on each of them at
+once. A behavioural model of eight slices streaming 16-request batches to
+random channels delivered an estimated 62% of the channel capacity when a
+slice could offer only one batch at a time, and 93% to 95% with a waiting
+batch per slice and channel and 16 to 32 released groups per slice. These
+figures come from a throughput model in Python outside the project, not from
+this design. The bench's ``random_hash`` run measures the design itself.
+
+Output walk
+~~~~~~~~~~~
+
+A grant starts the walk in the cycle in which the slice's registered
+``bat_grant`` is seen. In that cycle the head index goes to the read ports,
+the SRAM data arrives in the next cycle, and ``dsc_valid`` rises in the cycle
+after that, four cycles after the top's arbitration cycle. The rest of the
+batch follows at one request a cycle with no gap. The top never grants a
+slice's next batch before the current one ends, so the next walk starts at
+the earliest in the cycle after the last read of the current one, and the
+batches of a slice leave back to back.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all five SRAMs of a slice in parallel. It starts when
+``bist_start`` is high and the slice is empty, holds the L2 port closed while
+it runs, and reports ``bist_done`` and ``bist_fail`` until ``bist_start``
+falls. It overwrites every stored request. You start it from the register
+port as described in *Interface*, section *Configuration changes under
+traffic*.
+
+Top
+---
+
+Clamps
+~~~~~~
+
+Every slice output bit passes a clamp, which is a two-input AND cell on VDD
+whose other input is ``clamp_open``. ``clamp_open`` is the OR of one ``clk_mp``
+register (``clamp_n_q``) and ``scan_mode``, so shift never clamps a chain. A
+slice has 122 outputs, so the top contains 976 clamps. The clamps of each
+slice form one bank in the south band, except the ``l2_ready`` clamps, which
+are placed at the north edge beside the L2 pins to keep that port path short.
+
+Channel hash
+~~~~~~~~~~~~
+
+One hash per slice computes the channel of the clamped offer in the cycle of
+the offer. Channel bit k is the parity of ``bat_key`` ANDed with mask k. The
+hash is combinational and feeds the matcher directly.
+
+Batch matcher
+~~~~~~~~~~~~~
+
+The matcher holds a slot for every slice and channel (64 slots), each with a
+valid bit, a group number and a length. In every cycle each channel collects
+its candidates. A slice is a candidate for channel c if its slot for c is
+valid, or if it offers a group that hashes to c and that slot is empty. A
+candidate is eligible if its slice and the channel are both free and the
+channel holds credits for the whole batch.
+
+Each channel picks one eligible slice in round-robin order, and each slice
+that several channels picked accepts one of them in round-robin order. An
+accepted pair loads the slice's grant register (``bat_grant``,
+``bat_grant_id``) and clears the slot. An offer that is not accepted is kept
+in its slot if the slot is empty, or refused through the slice's
+``bat_refuse`` register if the slot already holds a batch.
+
+The matcher counts a window for every slice and every channel. A grant of
+length L in cycle t keeps both busy until cycle t+L, so the next grant to
+either comes in t+L or later. Each channel has a 7-bit credit counter. It is
+loaded with ``CREDIT.value`` when the configuration first arrives after a
+``clk_mp`` reset, falls by L at a grant and rises by one for every
+``ch_credit`` pulse. A channel's round-robin pointer stays on a candidate that
+lacks credits, so shorter batches from other slices cannot starve it.
+
+The matcher tells the power sequencer and the mask-change logic when no slot
+is valid and no window is active (``windows_idle``).
+
+The offer path, from the slice's ``bat_req`` register through clamp, hash,
+eligibility and both round-robin levels to the grant register, is the
+deepest one-cycle path of the top. Its budget is given in
+`Timing budgets`_.
+
+Crossbar
+~~~~~~~~
+
+A grant of slice s to channel c in arbitration cycle t means that the clamped
+``dsc_valid`` and ``dsc_data`` of slice s are valid in cycles t+4 to t+3+L.
+A three-stage pipeline per channel delays the grant to set the 8:1 select in
+time, and the channel output register drives ``ch_valid[c]`` and
+``ch_desc[c]`` in cycles t+5 to t+4+L. Assertions in the RTL check that the
+owner of a window shows ``dsc_valid`` in every cycle of it and that no slice
+shows ``dsc_valid`` outside a window.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block runs on ``clk_reg``. It implements the register map of
+*Interface*, section *Register port*, and keeps a shadow of the whole
+configuration. It talks to the ``clk_mp`` side through two four-phase
+handshakes, each with an idle reset state, so that a reset of either domain
+alone never sends anything.
+
+The configuration send carries the shadow to the ``clk_mp`` side. The
+register block holds the whole configuration stable and raises a request.
+The ``clk_mp`` side sees the request through a synchronizer, captures the
+held data and acknowledges. The register block sees the acknowledge through a
+synchronizer and drops its request, and the ``clk_mp`` side then drops the
+acknowledge. A configuration write is acknowledged on ``reg_ack`` only after
+the capture. A send starts after every configuration write and whenever the
+``clk_mp`` side asks for the configuration, which it does after its own
+reset.
+
+The load-back runs after ``rst_reg_n`` alone. The register block raises its
+request, the ``clk_mp`` side holds its target configuration (including a
+pending mask change) stable and acknowledges, and the register block copies
+it into the shadow. ``reg_ack`` stays low until the copy is done. If the
+``clk_mp`` side asks for the configuration instead, both domains were reset,
+and the register block sends its defaults.
+
+Each status bit crosses into ``clk_reg`` through a synchronizer of its own.
+
+Configuration on clk_mp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_mp`` side keeps the target configuration written by the last send,
+the active hash masks, and the registers that drive the slices' ``cfg_*``
+and ``bist_start`` inputs.
+
+New masks are loaded only at a safe point. When a send brings masks that
+differ from the active ones, the change is marked pending and drain is forced
+into every slice. The logic ignores ``sts_idle`` for 4 cycles, because an
+idle flag from before the drain may still be on its way. It then waits until
+every slice shows ``sts_idle`` (or the slices are off) and ``windows_idle``
+is high, loads the masks, clears the pending mark and releases the drain.
+
+``cfg_drain`` to the slices is high when ``CTRL.drain`` is set, during a mask
+change, while the power sequencer drains, and after a ``clk_mp`` reset until
+the configuration has arrived.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+The power sequencer runs on ``clk_mp``. ``pwr_off_req`` and ``pwr_sw_good``
+are registered on ``clk_reg`` at the ports (reset value 0) and reach it
+through synchronizers. ``pwr_off_ack`` comes from a ``clk_reg`` register fed
+from the sequencer's state through a synchronizer. One register drives every
+slice's ``rst_n`` and one is ``clamp_n_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 10 40
+
+   * - state
+     - clamps
+     - slice reset
+     - ack
+     - leaves when
+   * - power-up, waiting
+     - closed
+     - asserted
+     - 1
+     - ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0. A ``clk_mp`` reset
+       starts here.
+   * - power-up, reset hold
+     - open in the last 4 cycles
+     - asserted
+     - 1
+     - 16 cycles have passed, then slice reset is released
+   * - on
+     - open
+     - released
+     - 0
+     - ``pwr_off_req`` = 1
+   * - draining
+     - open
+     - released
+     - 0
+     - ``sts_idle`` is ignored for 4 cycles, then every slice shows it and
+       ``windows_idle`` is high
+   * - clamp
+     - closed
+     - released
+     - 0
+     - next cycle
+   * - reset
+     - closed
+     - asserted
+     - 0
+     - next cycle
+   * - off
+     - closed
+     - asserted
+     - 1
+     - ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0, then power-up
+
+The ack column gives the value that ``pwr_off_ack`` follows, two or three
+``clk_reg`` cycles later. ``cfg_drain`` is forced while draining. Because the
+clamps open only once the slice registers are at their reset values, and
+slice reset ends after that, no slice can accept an L2 request that its
+clamped ``l2_ready`` hides from the port.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_mp``
+     - 1.111 ns
+     - slices, matcher, crossbar, configuration on ``clk_mp``, power
+       sequencer
+   * - ``clk_reg``
+     - 10 ns
+     - register block, shadow and the ``pwr_*`` port registers, asynchronous
+       to ``clk_mp``
+
+In shift mode both clock ports run at 10 ns. Every mode uses a clock
+uncertainty of 30 ps for setup and 8 ps for hold and an OCV derate of 5%, and
+hold is also checked at the FF corner. The two clocks only meet at synchronizers and at the held
+configuration data, which is captured after its request has passed a
+synchronizer and is stable for the whole handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - mode
+     - top
+     - slice
+     - settings
+   * - func
+     - yes
+     - yes
+     - ``scan_en`` = 0, ``scan_mode`` = 0, clamps open
+   * - shift
+     - yes
+     - yes
+     - both clocks at 10 ns, ``scan_en`` = 1, ``scan_mode`` = 1, slices
+       powered, clamps open
+   * - off
+     - yes
+     - no
+     - both clocks at speed, clamps closed by case analysis, slices
+       unpowered
+
+``rst_mp_n`` and ``rst_reg_n`` are the active-low resets of the two
+domains. Each passes a reset synchronizer, which asserts asynchronously and releases
+after two flip-flops, and which ``scan_mode`` bypasses so that the resets
+come straight from the pins. Because the ASAP7 scan
+flip-flops lack an asynchronous reset, all other registers reset
+synchronously. The slices' single reset input ``rst_n`` comes from a register
+in the power sequencer.
+
+A ``clk_mp`` reset alone empties the datapath, clears the credit counters
+and sends the sequencer to its wait state. The ``clk_mp`` side then asks for
+the whole configuration, loads the credit counters, and powers the slices
+up. A ``clk_reg`` reset alone leaves the traffic alone and is followed by
+the load-back. The port behaviour of both is specified in *Interface*,
+section *Resets*.
+
+Timing budgets
+--------------
+
+One ``clk_mp`` cycle is 1,111 ps. Take away the 30 ps uncertainty, the 5%
+derate on the part of the clock tree that launch and capture do not have in
+common (about 35 ps), and the flip-flop setup time (about 33 ps), and
+1,013 ps remain. The 5% derate on data divides this by 1.05, which leaves
+about 965 ps for logic and wire on any register-to-register path.
+
+A port budget is measured from the average clock arrival at the port's
+registers. It starts from the period less the outside delay and the
+uncertainty, and the clock skew to those registers and the 5% derate then
+come off what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - path
+     - budget
+   * - slice output register to its pin, and slice pin to its input
+       register
+     - 150 ps for each, spent inside the slice
+   * - slice ``bat_req`` to clamp, hash and matcher to the grant and refusal
+       registers
+     - one cycle, with the wire held to about 260 um by placing the
+       matcher mid-band
+   * - grant and refusal registers to the slice's input registers
+     - one cycle
+   * - pointer SRAM read data (about 240 ps with the derate) to field select
+       to the next read address
+     - one cycle, inside the slice
+   * - slice ``dsc_data`` to clamp and crossbar to the channel register
+     - one cycle, with wires of up to about 500 um
+   * - L2 ports (500 ps outside) to and from the slice registers
+     - 1,111 - 500 - 30 = 581 ps, about 553 ps after derate, less skew
+   * - channel ports (390 ps outside) to and from the channel registers and
+       credit counters
+     - 1,111 - 390 - 30 = 691 ps, about 658 ps after derate, less skew
+   * - register and power ports (4.0 ns outside, ``clk_reg``)
+     - 10,000 - 4,000 - 30 = 5,970 ps, about 5,686 ps after derate, less skew
+
+While the netlist is a trial, a long path is repaired in the RTL rather
+than in the flow. The aim
+for placed timing at SS is a worst slack within 5% of the period, with scan
+flip-flops, clock gates, OCV and uncertainty included.
+
+Floorplan
+---------
+
+Data flows from north to south. The L2 ports are on the north edge and the
+channel ports on the south edge. The register, power, clock, reset and scan
+ports are on the west edge.
+
+Slice
+~~~~~
+
+The five SRAMs (168 um of macros) form one column on the east side of the
+slice, with the pointer SRAM in the middle because its read data feeds the
+next read address of the walk. They are placed in R0, so their pins, on the
+macro's left edge, face the logic. The L2 pins are on the slice's north edge,
+within its west 8 um, and every other signal pin is on its south edge. The
+slice is placed at 53% utilization and routes on M1 to M6.
+
+The first size estimate assumes about 5,750 flip-flops of 0.36 um2 each
+(the scan flip-flop) and about 18,000 further cells of 0.08 um2, which is about 3,550 um2 of
+cells. With the SRAMs' 1,405 um2 this comes to about 4,960 um2. At a
+utilization of 53% the slice needs about 9,360 um2, or about 49 x 192 um in
+a first cut. The top then fixes the
+slice's shape (see below). The first synthesis replaces these estimates, and
+the measured figures are in the README with the run that made them.
+
+Top
+~~~
+
+The die is a 2:1 rectangle with a 50 x 50 um square taken out at its
+north-east corner, where the voltage and thermal monitor goes. Neither cells
+nor wires on M1 to M7 may enter that keep-out, so the floorplan puts a
+placement blockage and a routing blockage on each of those layers over it.
+
+Slices 0 to 6 form a row under the north edge, each below its L2 pins and no
+more than 12 um from its neighbour. Slice 7 is pushed
+out of the row by the keep-out and placed at the east end, 4 um below it,
+with a band of at least 15 um under it for its clamps and hash. Its L2 pins
+stand on the north edge at the same x as its own, west of the keep-out, and
+its wire to the matcher is the longest. Every slice is placed in R0.
+
+The die is eight slices and seven 12 um channels wide, with 5 um margins,
+and half as high. For a slice w wide and h high this gives a die width of
+8w + 94 um and a height of (8w + 94) / 2 = h + 69 um, so h = 4w - 22. With
+the estimated 9,360 um2 the slice comes to about 51 x 183 um and the die to
+about 505 x 252 um. The south band under the row of seven is then about
+64 um high.
+
+The south band contains, from west to east, the register block and the power
+sequencer, then the clamp banks and hashes under their slices, and the
+matcher in the middle. The channel pins of channel c stand under slice c,
+with the crossbar's output registers for that channel. The ``l2_ready``
+clamps are placed at the north edge. The top's clock tree is balanced against the
+insertion delay that each slice's timing view reports at its clock pin.
+
+The final outline is added to the specification's limits when the RTL is
+frozen.
+
+Power
+-----
+
+The top runs on VDD, which stays on. Every slice runs on VDD_SW through a
+grid of its own (rails on M1, straps on M5 and M6, power pins on M6), and
+both domains share VSS. VDD_SW is switched by the board regulator, because
+the die has no power switch. The clamps serve as the slices' isolation
+cells, sitting on VDD in the parent. The UPF declares the two domains, puts
+the isolation at the parent, and marks VDD_SW as switched off the die.
+
+In the top, M1 rails and M7 straps reach down to the slices' M6 power pins,
+and straps on M8 and M9 bring the supply in from the bumps. Every slice
+instance has its supply pins tied to VDD_SW. The bump grid has a 50 um pitch,
+with VDD_SW bumps over the slices, VDD bumps over the south band and VSS
+bumps in the rows between. The bump map is kept in the project as a table,
+and sign-off uses its bumps as the supply sources of each net.
+
+Peak power is taken with all eight ports sending writes at full rate,
+counting 3.0 mW per SRAM (120 mW for the 40 SRAMs). On each rail the static
+drop may reach at most 3% at 1.25 times the peak power. As static drop is
+proportional to current, that is 2.4% at peak power. The drops of the two levels add, so the slice gets
+0.8% and the top 1.6%.
+
+Scan and test
+-------------
+
+The scan style is mux-D. After the floorplan the flip-flops are swapped to the kit's
+``SDFH`` scan flip-flops, and after the first global placement they are
+stitched in placement order, because the placer has no scan commands of its
+own. The RTL declares the scan ports and ties their outputs low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - chains
+     - clock
+     - registers
+   * - 0 to 31
+     - ``clk_mp``
+     - slice s has chains 4s to 4s+3
+   * - 32, 33
+     - ``clk_mp``
+     - top
+   * - 34
+     - ``clk_reg``
+     - top
+
+No chain mixes the two clocks, and no chain ends on the first stage of a
+synchronizer. ``SDFH`` has only an inverted output, so a chain may invert the
+shifted data, and the scan report of the netlist gives the inversion of each
+chain.
+
+Software starts memory BIST through the register port and reads done and
+fail for each slice in ``STATUS``.
+
+Verification
+------------
+
+The testbench (``tb/``) is self-checking. A scoreboard compares every
+request that leaves on a channel with a reference model written from
+*Interface*, and checks the order rules and the bound on waiting (the age
+limit plus 600 cycles, left out while the channels are throttled). Each run
+is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it drives and checks
+   * - ``workload``
+     - all eight ports send sequential writes at full rate, and every
+       channel returns its credits. It prints ``FIGURE throughput_pct`` over a
+       steady-state window, gives the activity for power, and fails below
+       the goal of 90%.
+   * - ``random``
+     - random reads and writes over a few rows and banks, with dropped
+       requests, then credit back-pressure, then small batches and short
+       age limits
+   * - ``order``
+     - ports sharing a few lines, and one row paced around the age limit
+       so that it forms several groups
+   * - ``age``
+     - sparse traffic that only the age limits release, then a lower
+       ``AGE`` written while old groups are open
+   * - ``mp_reset``
+     - a ``clk_mp`` reset alone in mid-traffic, with a configuration write
+       during it
+   * - ``reg_reset``
+     - a ``clk_reg`` reset alone in mid-traffic, and one during a pending
+       mask change
+   * - ``power``
+     - a power cycle in the middle of a stream, register and mask writes
+       with the slices off, a ``clk_reg`` reset while off, and a power-down with
+       writes arriving as the drain starts
+   * - ``masks``
+     - a mask change under traffic, then memory BIST
+   * - ``five_rows``
+     - every port interleaves five streams in one bank. It prints
+       ``FIGURE five_rows_rate_pct`` and fails below 10% of port cycles.
+   * - ``random_hash``
+     - masks that send the batches of each stream to unrelated channels. It
+       prints ``FIGURE random_channel_throughput_pct`` and fails only below
+       40%, which catches a stalled matcher.
+   * - ``limits``
+     - refused register values, ``CREDIT`` taking effect at the next
+       ``clk_mp`` reset, and back-to-back writes to one row at a batch limit
+       of 16 with 16 credits
+
+Every run ends with a drain and a credit balance. The channels then hold
+their credits, and each must take exactly ``CREDIT.value`` requests. The
+crossbar's window assertions are active in every run.
+
+The message protocol (requests, offers, slots, refusals, grants,
+descriptors and credits) has a small model in ``model/``, and the group-table
+pipeline, with its bypass, gets a second one. ``make model`` checks them
+outside CI. The document *Protocol models* describes them, what they leave
+out and what they found.
+
+The sign-off command runs the bench on the RTL and the netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing, the physical checks and
+IR drop. The project's own scripts cover the rest:
+
+* a scan shift simulation of all 35 chains,
+* a four-state simulation of the final netlist through power-down and
+  power-up,
+* timing of the flattened hierarchy,
+* a check, from the routed database and the UPF, that every VDD_SW-to-VDD
+  crossing passes a clamp,
+* the SLVT share, at most 28% of the cells of each level,
+* the floorplan check in CI (utilization, channels, keep-out, pin sides,
+  macro orientation, chains and routing layers).
+
+Open points
+-----------
+
+These were found by reading this plan against *Interface* and are not yet
+settled by a run:
+
+* The bound of 600 cycles beyond the age limit in *Interface*, section
+  *Ordering*, is not derived here. A group can wait behind every older
+  released group of its bank, each waiting for its own grant, so the bound
+  depends on how many released groups a slice holds. The scoreboard checks
+  it only for the traffic that the runs drive.
+* A refused group is refused again for as long as the slot that it hashes to
+  is full, and the slice cannot see which slot that is. Offers spent on it
+  are lost to other banks. The slice's policy for offering a refused group
+  again is part of what ``random_hash`` measures.
+* A slice picked by two channels in one cycle accepts one of them, and the
+  other channel grants nothing in that cycle. Whether the behavioural
+  estimate includes this loss is not recorded.
+* ``random_hash`` fails only below 40%, so it passes well short of the
+  estimate of 93 to 95%. Its figure must be compared with the estimate by
+  hand.
+* No run fills all 512 descriptor slots of a slice, so the rule that closes
+  ``l2_ready`` when free slots run short is not exercised by the bench.
+* Slice 7's L2 pins must lie west of the keep-out, which needs its west 9 um
+  (8 um of pins and a track) clear of it. With the die rule above that holds
+  only for a slice at least 54 um wide, and the estimate gives about 51 um.
+  The floorplan stops with an error in that case, so the first synthesis
+  decides whether the shape rule or the pin span must change.
