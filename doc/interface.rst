@@ -205,8 +205,13 @@ takes no further requests, when the first of these is true:
 
 A later request to the row of a released group opens a new group, so one row
 can have several groups. A released group is offered to the top and sent as
-one batch. Groups of one bank are offered in the order in which they opened,
-and a bank's next group is offered only after its previous one is granted.
+one batch. A group is offered only once every older group of its row has been
+granted, so the groups of one row leave in the order in which they opened.
+Groups of different rows, in one bank or in several, are offered in any
+order. A released group keeps its place in the slice until it is granted, so
+a bank never holds more than three groups, whatever their state. A request
+for a bank that has no collecting group of its row and no free place waits in
+the skid buffer until a group of that bank is granted.
 
 Channel selection
 -----------------
@@ -218,7 +223,11 @@ slice and channel, at most one batch waiting, and matches free channels to
 free slices in every cycle. A channel serves the slices that wait for it in
 round-robin order. A batch is granted only when its channel has the credits
 for it, and only when its window on the channel and on its slice starts no
-earlier than the previous batch on each ends.
+earlier than the previous batch on each ends. A batch that has waited long in
+the top reserves its slice for its channel, so that two channels that keep
+one slice busy in turn cannot hold it off. When the top refuses an offer, it
+keeps the refused group's number for that slot and stores only that group
+there once the slot is free.
 
 Uncontended, the first request of a batch leaves on ``ch_desc`` 7 cycles
 after its group is released and 5 cycles after the slice offers it.
@@ -252,8 +261,10 @@ Ordering
        is free
 
 No request waits without bound. With channels that return a credit in every
-cycle, every accepted request leaves within its group's age limit plus 600
-cycles.
+cycle, and traffic that loads no channel beyond its capacity, every accepted
+request leaves within its group's age limit plus 600 cycles. A channel loaded
+beyond its capacity fills the slices that feed it, and their L2 ports then
+slow to the channel's rate.
 
 Register port
 -------------
@@ -398,6 +409,9 @@ on VDD. The block answers the register port in every power state.
        is held for 16 cycles, the clamps open 4 cycles before its end, and
        ``pwr_off_ack`` falls once reset ends. L2 ports open after that.
 
+The block acts on a change of ``pwr_off_req`` or ``pwr_sw_good`` only once
+the new value has been stable for 4 ``clk_mp`` cycles.
+
 Every request that was accepted before ``pwr_off_req`` rose is sent before
 ``pwr_off_ack`` rises. ``pwr_off_req`` must stay high until ``pwr_off_ack``
 has risen, and the board must not remove VDD_SW before that. ``pwr_sw_good``
@@ -411,7 +425,9 @@ Resets
 Each domain has its own reset, which may be asserted at any time, alone or
 with the other. Both are asserted asynchronously and released through a
 synchronizer, so the domain leaves reset 2 or 3 of its own cycles after the
-pin rises.
+pin rises. ``l2_ready`` and ``ch_valid`` fall as soon as ``rst_mp_n`` falls,
+and ``reg_ack`` and ``pwr_off_ack`` as soon as ``rst_reg_n`` falls, so no
+port completes a transfer in the cycle in which its reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -553,10 +569,11 @@ A stored offer is granted later in the same way, and ``dsc_valid`` rises 4
 cycles after the top's arbitration cycle. When the top grants a batch of
 length L to a slice in arbitration cycle t, it grants that slice's next batch
 in cycle t+L or later, so the windows of one slice follow each other without
-overlap and may abut. The same holds for the batches of one channel. A refused group is offered again later. A grant of a stored batch and the
-refusal of a new offer can arrive in the same cycle. The slice
-offers at most one group per bank at a time, and offers a bank's groups in
-the order in which they opened.
+overlap and may abut. The same holds for the batches of one channel. A
+refused group is offered again later. A grant of a stored batch and the
+refusal of a new offer can arrive in the same cycle. The slice offers at most
+one group per cycle, and offers a group only once every older group of its
+row has been granted.
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.

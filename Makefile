@@ -1,0 +1,40 @@
+# Morlaix-SIL build
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all ci bench mutants early check-floorplan model signoff signoff-slice signoff-top
+
+all: slice top
+
+# Specification and bench
+bench:
+	$(SIGNOFF) run signoff/morlaix.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench-morlaix
+
+mutants:
+	$(SIGNOFF) run signoff/morlaix.toml --only mutants --out $(SIGNOFF_OUT)/mutants-morlaix
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Constraints and taps before routing
+early: slice-place-detail top-synth
+	$(SIGNOFF) run signoff/morlaix_slice.toml --early $(SLICE)/3_4_place_detail.def
+	$(SIGNOFF) run signoff/morlaix.toml --early $(TOP)/1_synth.v
+
+check-floorplan: slice-check
+
+# Continuous integration
+ci: bench slice-equivalence early check-floorplan
+
+# Full sign-off of both levels, slice first
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/morlaix_slice.toml
+
+signoff-top: top-final signoff-slice
+	$(SIGNOFF) run signoff/morlaix.toml
+
+signoff: signoff-top
