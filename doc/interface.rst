@@ -118,7 +118,8 @@ Top-level ports
 Every input is sampled on the rising edge of its clock and every output comes
 from a register clocked by the clock named, except ``scan_out`` in shift.
 ``l2_ready`` and the slice outputs that reach the ports pass one clamp gate
-after their register.
+after their register, and ``ch_valid``, ``reg_ack``, ``reg_rdata`` and
+``pwr_off_ack`` one gate with their domain's reset.
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
 
 Request format
@@ -223,11 +224,19 @@ slice and channel, at most one batch waiting, and matches free channels to
 free slices in every cycle. A channel serves the slices that wait for it in
 round-robin order. A batch is granted only when its channel has the credits
 for it, and only when its window on the channel and on its slice starts no
-earlier than the previous batch on each ends. A batch that has waited long in
-the top reserves its slice for its channel, so that two channels that keep
-one slice busy in turn cannot hold it off. When the top refuses an offer, it
-keeps the refused group's number for that slot and stores only that group
-there once the slot is free.
+earlier than the previous batch on each ends.
+
+A batch that has waited 49 to 64 cycles in the top reserves its slice for its
+channel: no other channel may grant that slice, and the channel grants only
+batches that end by the time the slice is free. Two channels that keep one
+slice busy in turn therefore cannot hold a batch off. When credits return in
+the cycle after each request, a stored batch is granted within 433 cycles, and
+within 88 cycles when no other reservation stands in its way.
+
+When the top refuses an offer because the slot is full, it records the
+refused group's number for that slot. Until that group is stored or granted,
+the slot takes no other group, and every other offer for it is refused, even
+while the slot is empty.
 
 Uncontended, the first request of a batch leaves on ``ch_desc`` 7 cycles
 after its group is released and 5 cycles after the slice offers it.
@@ -260,11 +269,18 @@ Ordering
      - one batch at a time leaves the slice; the order between its channels
        is free
 
-No request waits without bound. With channels that return a credit in every
-cycle, and traffic that loads no channel beyond its capacity, every accepted
-request leaves within its group's age limit plus 600 cycles. A channel loaded
-beyond its capacity fills the slices that feed it, and their L2 ports then
-slow to the channel's rate.
+No request waits without bound. Both bounds below assume channels that
+return a credit in every cycle.
+
+* When no channel is offered more than 75% of its cycles (averaged over 1,000
+  cycles), every accepted request leaves within its group's age limit plus
+  600 cycles.
+* At any load, every accepted request leaves within its group's age limit
+  plus 4,500 cycles. A slice holds at most 512 requests, and a channel serves
+  the slices that wait for it in turn, so a request has at most 511 others
+  ahead of it, each sent at no less than one eighth of a channel's rate. A
+  channel loaded beyond its capacity fills the slices that feed it, and their
+  L2 ports then slow to the channel's rate.
 
 Register port
 -------------

@@ -31,6 +31,12 @@ module morlaix (
   wire         rst_mp_sync_n;
   wire         rst_reg_sync_n;
 
+  // Output registers before the reset gates
+  wire [7:0]   ch_valid_register;
+  wire         reg_ack_register;
+  wire [31:0]  reg_rdata_register;
+  wire         off_ack_register;
+
   // Slice outputs before the clamps
   wire [7:0]   slice_l2_ready;
   wire [7:0]   slice_bat_req;
@@ -110,8 +116,10 @@ module morlaix (
     .rst_n(rst_reg_sync_n)
   );
 
-  // Keep the clamps open in scan test
-  assign clamp_open = clamp_n | scan_mode;
+  // Close the clamps with the reset, and keep them open in scan test
+  // The reset term comes from the synchronizer, which asserts asynchronously,
+  // so l2_ready and every slice output fall in the cycle the pin falls.
+  assign clamp_open = (clamp_n & rst_mp_sync_n) | scan_mode;
 
   // Slice 0
   morlaix_slice u_slice0 (
@@ -671,10 +679,13 @@ module morlaix (
     .window_last(window_last),
     .dsc_valid(dsc_valid),
     .dsc_data(dsc_data),
-    .ch_valid(ch_valid),
+    .ch_valid(ch_valid_register),
     .ch_desc(ch_desc),
     .idle(crossbar_idle)
   );
+
+  // Drop the channel valids as soon as the reset pin falls
+  assign ch_valid = ch_valid_register & {8{rst_mp_sync_n}};
 
   assign windows_idle = matcher_idle & crossbar_idle;
 
@@ -731,11 +742,11 @@ module morlaix (
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
+    .reg_ack(reg_ack_register),
+    .reg_rdata(reg_rdata_register),
     .pwr_off_req(pwr_off_req),
     .pwr_sw_good(pwr_sw_good),
-    .pwr_off_ack(pwr_off_ack),
+    .pwr_off_ack(off_ack_register),
     .off_request(off_request),
     .switch_good(switch_good),
     .off_ack_state(off_ack_state),
@@ -748,5 +759,11 @@ module morlaix (
     .load_data(target),
     .status(status)
   );
+
+  // Drop the register port outputs as soon as the reset pin falls
+  // Read data is gated too, because it must be 0 whenever reg_ack is low.
+  assign reg_ack = reg_ack_register & rst_reg_sync_n;
+  assign reg_rdata = reg_rdata_register & {32{rst_reg_sync_n}};
+  assign pwr_off_ack = off_ack_register & rst_reg_sync_n;
 
 endmodule

@@ -33,8 +33,17 @@ module top_batch_matcher (
   reg  [31:0]  slice_count;
   reg  [63:0]  channel_winner;
   reg  [63:0]  slice_winner;
+  reg  [63:0]  record_valid;
+  reg  [447:0] record_id;
+  reg  [3:0]   wait_timer;
+  reg  [191:0] slot_wait;
+  reg  [63:0]  reserved;
+  reg  [63:0]  reserve_channel_winner;
+  reg  [63:0]  reserve_slice_winner;
 
   wire [31:0]  offer_last;
+  wire [63:0]  offer_route;
+  wire [63:0]  offer_allowed;
   wire [63:0]  offer_hit;
   wire [63:0]  candidate;
   wire [447:0] candidate_id;
@@ -50,6 +59,15 @@ module top_batch_matcher (
   wire [7:0]   channel_granted;
   wire [7:0]   slice_granted;
   wire [7:0]   refuse_next;
+  wire         wait_tick;
+  wire [63:0]  waited;
+  wire [7:0]   slice_reserved;
+  wire [7:0]   channel_reserved;
+  wire [31:0]  reserved_count;
+  wire [63:0]  allowed;
+  wire [63:0]  reserve_pick;
+  wire [63:0]  reserve_accept;
+  wire [7:0]   reserve_channel_taken;
 
   // Round-robin choice: first set bit above the last winner, else the first
   function [7:0] round_robin;
@@ -95,7 +113,10 @@ module top_batch_matcher (
         localparam integer I = 8 * s + c;
         wire [7:0] difference;
 
-        assign offer_hit[I] = offer_valid[s] & (offer_channel[3*s+2:3*s] == c);
+        // An emptied slot with a refusal record takes only the recorded group
+        assign offer_route[I] = offer_valid[s] & (offer_channel[3*s+2:3*s] == c);
+        assign offer_allowed[I] = ~record_valid[I] | (record_id[7*I+6:7*I] == offer_id[7*s+6:7*s]);
+        assign offer_hit[I] = offer_route[I] & offer_allowed[I];
         assign candidate[I] = slot_valid[I] | offer_hit[I];
         assign candidate_id[7*I+6:7*I] = slot_valid[I] ? slot_id[7*I+6:7*I] : offer_id[7*s+6:7*s];
         assign candidate_last[4*I+3:4*I] = slot_valid[I] ? slot_last[4*I+3:4*I] : offer_last[4*s+3:4*s];
@@ -106,7 +127,7 @@ module top_batch_matcher (
         assign credit_after[7*I+6:7*I] = difference[6:0];
         assign credit_ok[I] = ~difference[7];
 
-        assign eligible[I] = candidate[I] & slice_free[s] & channel_free[c];
+        assign eligible[I] = candidate[I] & slice_free[s] & channel_free[c] & allowed[I];
       end
     end
   endgenerate
@@ -132,7 +153,7 @@ module top_batch_matcher (
     for (s = 0; s < 8; s = s + 1) begin : g_accept
       assign accept[8*s+7:8*s] = round_robin(request[8*s+7:8*s], slice_winner[8*s+7:8*s]);
       assign slice_granted[s] = |request[8*s+7:8*s];
-      assign refuse_next[s] = |(offer_hit[8*s+7:8*s] & slot_valid[8*s+7:8*s]);
+      assign refuse_next[s] = |(offer_route[8*s+7:8*s] & (slot_valid[8*s+7:8*s] | ~offer_allowed[8*s+7:8*s]));
     end
   endgenerate
 
@@ -168,6 +189,125 @@ module top_batch_matcher (
         if (offer_hit[i] & ~slot_valid[i]) begin
           slot_id[7*i +: 7] <= offer_id[7*(i/8) +: 7];
           slot_last[4*i +: 4] <= offer_last[4*(i/8) +: 4];
+        end
+      end
+    end
+  end
+
+  // Record the first group refused by a full slot
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 64'd0;
+      record_id <= 448'd0;
+    end else begin
+      for (i = 0; i < 64; i = i + 1) begin
+        if (offer_hit[i] & ~slot_valid[i]) begin
+          record_valid[i] <= 1'b0;
+        end else if (offer_route[i] & slot_valid[i] & ~record_valid[i]) begin
+          record_valid[i] <= 1'b1;
+          record_id[7*i +: 7] <= offer_id[7*(i/8) +: 7];
+        end
+      end
+    end
+  end
+
+  // Time the stored batches
+  // A batch counts as waited once a 16-cycle timer has ticked 4 times while it
+  // is stored, 49 to 64 cycles after it entered the slot. Three slices taking
+  // turns on a channel keep each batch waiting up to 47 cycles, which must not
+  // reserve, and the wait bound below grows with the threshold.
+  assign wait_tick = (wait_timer == 4'd15);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wait_timer <= 4'd0;
+      slot_wait <= 192'd0;
+    end else begin
+      wait_timer <= wait_timer + 4'd1;
+      for (i = 0; i < 64; i = i + 1) begin
+        if (!slot_valid[i]) begin
+          slot_wait[3*i +: 3] <= 3'd0;
+        end else if (wait_tick & ~slot_wait[3*i+2]) begin
+          slot_wait[3*i +: 3] <= slot_wait[3*i +: 3] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Reserve the slice of a batch that waited too long
+  // From the cycle after a reservation of slice r by channel c, no other
+  // channel grants r, and c grants only stored batches that end by the time r
+  // frees, so both are free within 15 cycles. With CREDIT.value >= 16 and a
+  // controller that returns each credit in the cycle after its request, the
+  // credits of c are back within 6 more, so the reserved batch is granted at
+  // most 21 cycles after the reservation and the next one is made 2 cycles
+  // later. A channel keeps its choice until the slice takes it, and both levels
+  // turn round-robin, so a waited batch is reserved after at most 7
+  // reservations of its channel and 8 of its slice, each 23 cycles long. A
+  // stored batch is therefore granted within 65 + 15 * 23 + 23 = 433 cycles,
+  // and within 65 + 23 = 88 when it is the only waited batch of its channel
+  // and slice.
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_reserve_row
+      for (c = 0; c < 8; c = c + 1) begin : g_reserve_cell
+        localparam integer I = 8 * s + c;
+        wire fits;
+
+        assign waited[I] = slot_valid[I] & slot_wait[3*I+2];
+
+        // A window of a reserved channel ends by the time its slice frees
+        assign fits = (slot_last[4*I+3:4*I] < reserved_count[4*c+3:4*c]);
+        assign allowed[I] = reserved[I] | (~slice_reserved[s] & (~channel_reserved[c] | (slot_valid[I] & fits)));
+      end
+      assign slice_reserved[s] = |reserved[8*s+7:8*s];
+    end
+
+    for (c = 0; c < 8; c = c + 1) begin : g_reserve_column
+      wire [7:0] column;
+      wire [7:0] chosen;
+      wire [7:0] taken;
+      wire [7:0] holder;
+      reg  [3:0] count;
+      integer k;
+      for (s = 0; s < 8; s = s + 1) begin : g_gather
+        assign column[s] = waited[8*s+c];
+        assign reserve_pick[8*s+c] = chosen[s];
+        assign taken[s] = reserve_accept[8*s+c];
+        assign holder[s] = reserved[8*s+c];
+      end
+      assign channel_reserved[c] = |holder;
+      assign chosen = channel_reserved[c] ? 8'd0 : round_robin(column, reserve_channel_winner[8*c+7:8*c]);
+      assign reserve_channel_taken[c] = |taken;
+      always @* begin
+        count = 4'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+          count = count | ({4{reserved[8*k+c]}} & slice_count[4*k +: 4]);
+        end
+      end
+      assign reserved_count[4*c+3:4*c] = count;
+    end
+
+    for (s = 0; s < 8; s = s + 1) begin : g_reserve_accept
+      assign reserve_accept[8*s+7:8*s] = slice_reserved[s] ? 8'd0 : round_robin(reserve_pick[8*s+7:8*s], reserve_slice_winner[8*s+7:8*s]);
+    end
+  endgenerate
+
+  integer n;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 64'd0;
+      reserve_channel_winner <= 64'd0;
+      reserve_slice_winner <= 64'd0;
+    end else begin
+      reserved <= (reserved | reserve_accept) & ~accept;
+      for (i = 0; i < 8; i = i + 1) begin
+        if (|reserve_accept[8*i +: 8]) begin
+          reserve_slice_winner[8*i +: 8] <= reserve_accept[8*i +: 8];
+        end
+        if (reserve_channel_taken[i]) begin
+          for (n = 0; n < 8; n = n + 1) begin
+            reserve_channel_winner[8*i+n] <= reserve_accept[8*n+i];
+          end
         end
       end
     end
@@ -309,6 +449,52 @@ module top_batch_matcher (
       end
     end
   end
+
+  // Check the reservations and refusal records
+  reg [63:0]  record_valid_last;
+  reg [447:0] record_id_last;
+  reg [63:0]  slot_valid_last;
+  always @(posedge clk) begin
+    record_valid_last <= record_valid;
+    record_id_last <= record_id;
+    slot_valid_last <= slot_valid;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (i = 0; i < 8; i = i + 1) begin
+        assert (!(slice_reserved[i] & |(accept[8*i +: 8] & ~reserved[8*i +: 8])))
+          else $error("matcher: reserved slice %0d granted by another channel", i);
+        assert ((reserved[8*i +: 8] & (reserved[8*i +: 8] - 8'd1)) == 8'd0)
+          else $error("matcher: slice %0d reserved twice", i);
+        assert (reserved_one_channel(reserved, i))
+          else $error("matcher: channel %0d reserves two slices", i);
+      end
+      for (i = 0; i < 64; i = i + 1) begin
+        assert (!(reserved[i] & ~slot_valid[i]))
+          else $error("matcher: slice %0d reserved for channel %0d without a batch", i / 8, i % 8);
+        assert (!(accept[i] & channel_reserved[i % 8] & ~reserved[i] & (~slot_valid[i] | (candidate_last[4*i +: 4] >= reserved_count[4*(i%8) +: 4]))))
+          else $error("matcher: channel %0d granted slice %0d past its reserved slice", i % 8, i / 8);
+        assert (!(accept[i] & ~slot_valid[i] & record_valid[i] & (offer_id[7*(i/8) +: 7] != record_id[7*i +: 7])))
+          else $error("matcher: slot of slice %0d channel %0d granted a group other than its record", i / 8, i % 8);
+        assert (!(slot_valid[i] & ~slot_valid_last[i] & record_valid_last[i] & (slot_id[7*i +: 7] != record_id_last[7*i +: 7])))
+          else $error("matcher: slot of slice %0d channel %0d stored a group other than its record", i / 8, i % 8);
+      end
+    end
+  end
+
+  function reserved_one_channel;
+    input [63:0] bits;
+    input integer channel;
+    reg   [7:0]  holders;
+    integer m;
+    begin
+      for (m = 0; m < 8; m = m + 1) begin
+        holders[m] = bits[8*m+channel];
+      end
+      reserved_one_channel = ((holders & (holders - 8'd1)) == 8'd0);
+    end
+  endfunction
 `endif
 
 endmodule

@@ -26,9 +26,13 @@ module top_power_sequencer (
   wire off_request_sync;
   wire switch_good_sync;
   wire supply_ready;
+  wire supply_stable;
+  wire off_request_stable;
 
   reg [2:0] state;
   reg [3:0] count;
+  reg [1:0] supply_count;
+  reg [1:0] off_request_count;
 
   // Synchronize the board controls
   cell_sync u_off_request_sync (
@@ -47,6 +51,31 @@ module top_power_sequencer (
 
   assign supply_ready = switch_good_sync & ~off_request_sync;
 
+  // Filter the board controls
+  // Act on a level only in its fourth cycle. After a clk_reg reset both port
+  // registers fall and rise together, but their synchronizers can resolve a
+  // cycle apart and show a power-up condition for one cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      supply_count <= 2'd0;
+      off_request_count <= 2'd0;
+    end else begin
+      if (!supply_ready) begin
+        supply_count <= 2'd0;
+      end else if (supply_count != 2'd3) begin
+        supply_count <= supply_count + 2'd1;
+      end
+      if (!off_request_sync) begin
+        off_request_count <= 2'd0;
+      end else if (off_request_count != 2'd3) begin
+        off_request_count <= off_request_count + 2'd1;
+      end
+    end
+  end
+
+  assign supply_stable = supply_ready & (supply_count == 2'd3);
+  assign off_request_stable = off_request_sync & (off_request_count == 2'd3);
+
   // Step through the power states
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +88,7 @@ module top_power_sequencer (
     end else begin
       case (state)
         WAIT_SUPPLY, OFF: begin
-          if (supply_ready) begin
+          if (supply_stable) begin
             state <= HOLD_RESET;
             count <= 4'd15;
           end
@@ -78,7 +107,7 @@ module top_power_sequencer (
           end
         end
         RUN: begin
-          if (off_request_sync) begin
+          if (off_request_stable) begin
             state <= DRAIN_GUARD;
             count <= 4'd3;
             drain <= 1'b1;
