@@ -74,7 +74,8 @@
    "+test=five_rows +seed=10",
    "+test=random_hash +seed=11",
    "+test=limits +seed=12"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/morlaix_ref_pkg.sv",

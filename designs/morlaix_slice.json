@@ -63,7 +63,8 @@
    "+test=random_hash +seed=11",
    "+test=limits +seed=12"
   ],
-  "instance": "dut.u_slice0"
+  "instance": "dut.u_slice0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/morlaix_ref_pkg.sv",

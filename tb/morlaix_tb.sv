@@ -1,0 +1,1189 @@
+// Morlaix top-level testbench
+
+`timescale 1ns/1ps
+
+module morlaix_tb;
+  import morlaix_ref_pkg::*;
+
+  // Run settings
+  string       test_name = "workload";
+  int          seed = 1;
+  real         period_mp = 1.111;
+  real         period_reg = 10.0;
+  real         watchdog_ns = 60000.0;
+  int unsigned random_state = 32'h9e37_79b9;
+
+  // Clocks and resets
+  logic clk_mp = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_mp_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  longint cycle = 0;
+
+  // DUT ports
+  logic [7:0]   l2_valid = 8'h0;
+  logic [511:0] l2_desc = '0;
+  wire  [7:0]   l2_ready;
+  wire  [7:0]   ch_valid;
+  wire  [511:0] ch_desc;
+  wire  [7:0]   ch_credit;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = 8'h0;
+  logic [31:0]  reg_wdata = 32'h0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic         pwr_off_req = 1'b0;
+  logic         pwr_sw_good = 1'b1;
+  wire          pwr_off_ack;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [34:0]  scan_in = 35'd0;
+  wire  [34:0]  scan_out;
+
+  morlaix dut (
+    .clk_mp      (clk_mp),
+    .clk_reg     (clk_reg),
+    .rst_mp_n    (rst_mp_n),
+    .rst_reg_n   (rst_reg_n),
+    .l2_valid    (l2_valid),
+    .l2_desc     (l2_desc),
+    .l2_ready    (l2_ready),
+    .ch_valid    (ch_valid),
+    .ch_desc     (ch_desc),
+    .ch_credit   (ch_credit),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .pwr_off_req (pwr_off_req),
+    .pwr_sw_good (pwr_sw_good),
+    .pwr_off_ack (pwr_off_ack),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  morlaix_scoreboard sb (
+    .clk_mp   (clk_mp),
+    .rst_mp_n (rst_mp_n),
+    .cycle    (cycle),
+    .l2_ready (l2_ready),
+    .ch_valid (ch_valid),
+    .ch_desc  (ch_desc)
+  );
+
+  morlaix_channel_model channels (
+    .clk_mp    (clk_mp),
+    .rst_mp_n  (rst_mp_n),
+    .cycle     (cycle),
+    .ch_valid  (ch_valid),
+    .ch_credit (ch_credit)
+  );
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40) $display("error: %0t ns, cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int bound);
+    return int'(next_random() % bound);
+  endfunction
+
+  // Generate the clocks
+  real mp_low = 0.555;
+  real mp_high = 0.556;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_mp));
+    mp_low = $floor(period_mp * 500.0) / 1000.0;
+    mp_high = period_mp - mp_low;
+    forever begin
+      #(mp_low) clk_mp = 1'b1;
+      #(mp_high) clk_mp = 1'b0;
+    end
+  end
+
+  initial begin
+    #(2.3);
+    forever begin
+      #(period_reg / 2.0) clk_reg = 1'b1;
+      #(period_reg / 2.0) clk_reg = 1'b0;
+    end
+  end
+
+  always @(posedge clk_mp) cycle <= cycle + 1;
+
+  // L2 port drivers
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_STREAM = 1;
+  localparam int MODE_RANDOM = 2;
+  localparam int MODE_QUEUE = 3;
+  localparam int MODE_FIVE = 4;
+
+  int          port_mode[8] = '{default: MODE_IDLE};
+  int          valid_pct[8] = '{default: 100};
+  int          drop_pct[8] = '{default: 0};
+  logic [39:0] stream_base[8] = '{default: 40'd0};
+  longint      stream_count[8] = '{default: 0};
+  logic [63:0] port_queue[8][$];
+  bit          presenting[8] = '{default: 1'b0};
+  logic [63:0] presented[8] = '{default: 64'd0};
+  logic [15:0] next_seq[8] = '{default: 16'd0};
+  bit          traffic_on = 1'b0;
+
+  // Random traffic pool
+  logic [31:0] pool_row_base = 32'h0001_2000;
+  int          pool_rows = 4;
+  int          pool_banks = 2;
+  int          pool_lines = 16;
+  int          read_pct = 30;
+
+  // Five interleaved streams, one bank
+  logic [3:0]  five_bank[8] = '{default: 4'd0};
+
+  function automatic logic [63:0] make_request(int port);
+    logic [63:0] desc;
+    logic [39:0] line;
+    logic [31:0] row;
+    logic [3:0]  bank;
+    logic [3:0]  sectors;
+    longint      position;
+    int          stream;
+
+    desc = 64'd0;
+    case (port_mode[port])
+      MODE_STREAM: begin
+        line = stream_base[port] + 40'(stream_count[port]);
+        desc = {1'b1, 4'hF, 19'd0, line};
+      end
+      MODE_RANDOM: begin
+        row = pool_row_base + 32'(random_below(pool_rows)) * 32'h0001_0101;
+        bank = 4'(random_below(pool_banks) * 5);
+        line = {row, bank, 4'(random_below(pool_lines))};
+        sectors = 4'(random_below(15) + 1);
+        desc = {random_below(100) >= read_pct, sectors, 19'd0, line};
+      end
+      MODE_QUEUE: begin
+        desc = port_queue[port][0];
+      end
+      MODE_FIVE: begin
+        stream = int'(stream_count[port] % 5);
+        position = stream_count[port] / 5;
+        row = 32'h0000_4000 + 32'(port) * 32'h100 + 32'(stream) * 32'h10 + 32'(position / 16);
+        line = {row, five_bank[port], 4'(position % 16)};
+        desc = {1'b1, 4'hF, 19'd0, line};
+      end
+      default: desc = 64'd0;
+    endcase
+    desc[58:40] = {port[2:0], next_seq[port]};
+    return desc;
+  endfunction
+
+  function automatic bit has_request(int port);
+    case (port_mode[port])
+      MODE_STREAM, MODE_RANDOM, MODE_FIVE: return 1'b1;
+      MODE_QUEUE: return port_queue[port].size() > 0;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Present, hold or drop a request on each port, away from the clock edge.
+  // l2_ready is a register output, so a request presented now is taken at
+  // the next edge exactly when l2_ready is high now.
+  always @(negedge clk_mp) begin
+    logic [7:0]   valid_next;
+    logic [511:0] desc_next;
+
+    valid_next = 8'h0;
+    desc_next = l2_desc;
+    for (int p = 0; p < 8; p++) begin
+      if (!traffic_on || !has_request(p)) begin
+        presenting[p] = 1'b0;
+      end else if (!presenting[p]) begin
+        if (random_below(100) < valid_pct[p]) begin
+          presented[p] = make_request(p);
+          presenting[p] = 1'b1;
+        end
+      end else if (drop_pct[p] > 0 && random_below(100) < drop_pct[p]) begin
+        presenting[p] = 1'b0;
+      end
+
+      if (presenting[p]) begin
+        valid_next[p] = 1'b1;
+        desc_next[64*p +: 64] = presented[p];
+        if (l2_ready[p] === 1'b1 && rst_mp_n) begin
+          sb.accept(p, presented[p]);
+          next_seq[p]++;
+          presenting[p] = 1'b0;
+          if (port_mode[p] == MODE_QUEUE && port_queue[p].size() > 0) void'(port_queue[p].pop_front());
+          else stream_count[p]++;
+        end
+      end
+    end
+    l2_valid <= valid_next;
+    l2_desc <= desc_next;
+  end
+
+  task automatic set_traffic(int mode, int percent);
+    for (int p = 0; p < 8; p++) begin
+      port_mode[p] = mode;
+      valid_pct[p] = percent;
+      drop_pct[p] = 0;
+    end
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < 8; p++) port_mode[p] = MODE_IDLE;
+    @(negedge clk_mp);
+  endtask
+
+  function automatic bit queues_empty();
+    for (int p = 0; p < 8; p++)
+      if (port_queue[p].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_mp);
+  endtask
+
+  // Wait until every selected port has shown ready at least once
+  task automatic wait_ready(logic [7:0] ports, int timeout, string what);
+    int waited = 0;
+    logic [7:0] seen = 8'h0;
+    while ((seen & ports) != ports) begin
+      @(negedge clk_mp);
+      seen |= l2_ready;
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: ports %02h never ready in %0d cycles", what, ports & ~seen, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int timeout, string what);
+    int waited = 0;
+    while (sb.outstanding() != 0 || !queues_empty()) begin
+      @(negedge clk_mp);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d requests not delivered after %0d cycles", what, sb.outstanding(), timeout));
+        sb.report_pending();
+        return;
+      end
+    end
+  endtask
+
+  // Register port
+
+  regs_t  regs = reset_regs();
+  bit     reg_checks_on = 1'b0;
+  bit     reg_reset_recent = 1'b0;
+  bit     reg_aborted = 1'b0;
+  int     reg_reset_cycles = 0;
+  logic   previous_ack = 1'b0;
+  logic   previous_pwr_ack = 1'b0;
+  logic   req_at_edge = 1'b0;
+
+  always @(posedge clk_reg) req_at_edge <= reg_req;
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int edges = 0;
+    int limit;
+    bit first_after_reset;
+
+    rdata = 32'h0;
+    reg_aborted = 1'b0;
+    first_after_reset = reg_reset_recent;
+    limit = (write || first_after_reset) ? 64 : 3;
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n) begin
+        reg_req <= 1'b0;
+        reg_aborted = 1'b1;
+        return;
+      end
+
+      // Count only cycles in which the answer can come
+      if (rst_mp_n || !write || !is_config_reg(addr)) edges++;
+      if (reg_ack === 1'b1) begin
+        rdata = reg_rdata;
+        break;
+      end
+      if (edges > limit) begin
+        fail($sformatf("register %02h: no reg_ack after %0d clk_reg cycles", addr, edges));
+        reg_req <= 1'b0;
+        reg_aborted = 1'b1;
+        return;
+      end
+    end
+    reg_req <= 1'b0;
+    reg_reset_recent = 1'b0;
+    if (!write && !first_after_reset && (edges < 2 || edges > 3))
+      fail($sformatf("register %02h: read answered in %0d clk_reg cycles", addr, edges));
+  endtask
+
+  task automatic read_register(input logic [7:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  // Write and update the expected values once acknowledged
+  task automatic reg_write_only(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    regs_t next;
+
+    next = write_reg(regs, addr, data);
+    reg_access(1'b1, addr, data, unused);
+    if (reg_aborted) return;
+    if (unused !== 32'h0) fail($sformatf("register %02h: reg_rdata %08h on a write", addr, unused));
+    regs = next;
+    if (age_ceiling(regs) > sb.age_ceiling_cycles) sb.age_ceiling_cycles = age_ceiling(regs);
+  endtask
+
+  task automatic write_register(input logic [7:0] addr, input logic [31:0] data);
+    if (is_mask_reg(addr)) begin
+      write_mask(addr, data, 400);
+      return;
+    end
+    reg_write_only(addr, data);
+  endtask
+
+  // Compare a register with the expected value
+  task automatic check_register(input logic [7:0] addr);
+    logic [31:0] data;
+    read_register(addr, data);
+    if (reg_aborted) return;
+    if (data !== read_reg(regs, addr))
+      fail($sformatf("register %02h reads %08h, expected %08h", addr, data, read_reg(regs, addr)));
+  endtask
+
+  task automatic check_all_registers();
+    logic [7:0] list[10] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C};
+    foreach (list[i]) check_register(list[i]);
+    check_register(8'h0D);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  // Poll STATUS until the selected bits match
+  task automatic wait_status(input logic [31:0] select, input logic [31:0] value, input int reads,
+                             input string what, output logic [31:0] status);
+    for (int i = 0; i < reads; i++) begin
+      read_status(status);
+      if ((status & select) === (value & select)) return;
+    end
+    fail($sformatf("%s: STATUS %08h after %0d reads", what, status, reads));
+  endtask
+
+  // Write a mask register. A change opens at the request and closes when
+  // STATUS shows the new masks active; reads = 0 leaves it open.
+  task automatic write_mask(input logic [7:0] addr, input logic [31:0] data, input int reads);
+    masks_t next;
+    next = masks_of(write_reg(regs, addr, data));
+    if (next == masks_of(regs)) begin
+      reg_write_only(addr, data);
+      return;
+    end
+    sb.begin_mask_change(next);
+    reg_write_only(addr, data);
+    if (reads > 0) finish_mask_change(reads);
+  endtask
+
+  task automatic finish_mask_change(int reads);
+    logic [31:0] status;
+    wait_status(32'h1 << STATUS_MASKS_ACTIVE, 32'h1 << STATUS_MASKS_ACTIVE, reads, "mask change", status);
+    sb.end_mask_change();
+  endtask
+
+  task automatic write_masks(masks_t masks);
+    for (int k = 0; k < 3; k++) begin
+      write_mask(8'h08 + 8'(2 * k), masks[k][31:0], 400);
+      write_mask(8'h09 + 8'(2 * k), {28'd0, masks[k][35:32]}, 400);
+    end
+  endtask
+
+  // STATUS crosses from clk_mp, so let it settle first
+  task automatic check_status_on(string what);
+    logic [31:0] status;
+    repeat (4) @(negedge clk_reg);
+    read_status(status);
+    if (!status[STATUS_CONFIGURED] || !status[STATUS_POWERED] || !status[STATUS_MASKS_ACTIVE])
+      fail($sformatf("%s: STATUS %08h, expected configured, powered and masks active", what, status));
+    if (!regs.ctrl[0] && status[7:0] != 8'h0)
+      fail($sformatf("%s: STATUS idle %02h without drain", what, status[7:0]));
+    if (!regs.ctrl[1] && status[23:8] != 16'h0)
+      fail($sformatf("%s: STATUS BIST bits %04h without bist_start", what, status[23:8]));
+  endtask
+
+  // Check the handshake every clk_reg cycle
+  always @(negedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_reset_cycles++;
+      if (reg_reset_cycles >= 3) begin
+        if (reg_ack !== 1'b0) fail("reg_ack during clk_reg reset");
+        if (pwr_off_ack !== 1'b0) fail("pwr_off_ack during clk_reg reset");
+      end
+      previous_ack = 1'b0;
+      previous_pwr_ack = 1'b0;
+    end else begin
+      reg_reset_cycles = 0;
+      if (reg_checks_on) begin
+        if (reg_ack === 1'b1 && req_at_edge !== 1'b1) fail("reg_ack without a request");
+        if (reg_ack === 1'b1 && previous_ack === 1'b1) fail("reg_ack high for two cycles");
+        if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h without reg_ack", reg_rdata));
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack unknown");
+        if (pwr_off_ack !== 1'b0 && pwr_off_ack !== 1'b1) fail("pwr_off_ack unknown");
+
+      end
+      previous_ack = reg_ack;
+      previous_pwr_ack = pwr_off_ack;
+    end
+  end
+
+  // Unknown values on the clk_mp outputs
+  always @(negedge clk_mp) begin
+    if (reg_checks_on && rst_mp_n) begin
+      if ($isunknown(l2_ready)) fail("l2_ready unknown");
+      if ($isunknown(ch_valid)) fail("ch_valid unknown");
+      for (int c = 0; c < 8; c++)
+        if (ch_valid[c] === 1'b1 && $isunknown(ch_desc[64*c +: 64])) fail($sformatf("ch_desc %0d unknown", c));
+    end
+  end
+
+  // Resets and power
+
+  task automatic reset_both();
+    rst_mp_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(45.0);
+    rst_mp_n = 1'b1;
+    #(17.3);
+    rst_reg_n = 1'b1;
+    regs = reset_regs();
+    sb.masks = masks_of(regs);
+    channels.limit = regs.credit;
+    reg_checks_on = 1'b1;
+  endtask
+
+  // Assert a reset away from both clock edges, at a random phase
+  task automatic reset_mp(int cycles);
+    #(period_mp * real'(random_below(90) + 5) / 100.0);
+    $display("test: clk_mp reset at cycle %0d", cycle);
+    rst_mp_n = 1'b0;
+    wait_cycles(cycles);
+    #(period_mp * real'(random_below(90) + 5) / 100.0);
+    rst_mp_n = 1'b1;
+    channels.limit = regs.credit;
+  endtask
+
+  task automatic reset_reg(int cycles);
+    @(posedge clk_reg);
+    #(period_reg * real'(random_below(80) + 10) / 100.0);
+    $display("test: clk_reg reset at cycle %0d", cycle);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(negedge clk_reg);
+
+    // Release early in a cycle, so the next access meets the first edge
+    @(posedge clk_reg);
+    #(period_reg * real'(random_below(35) + 5) / 100.0);
+    rst_reg_n = 1'b1;
+    reg_reset_recent = 1'b1;
+  endtask
+
+  task automatic power_down(string what);
+    int waited = 0;
+    $display("test: power-down (%s) at cycle %0d", what, cycle);
+    @(negedge clk_reg);
+    pwr_off_req = 1'b1;
+
+    // Allow the power request to cross before the ports must close
+    repeat (8) @(negedge clk_reg);
+    sb.expect_closed = 1'b1;
+    while (pwr_off_ack !== 1'b1) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("%s: no pwr_off_ack", what));
+        return;
+      end
+    end
+
+    // Every request taken before the power-down must be out by now
+    if (sb.outstanding() != 0) begin
+      fail($sformatf("%s: pwr_off_ack rose with %0d requests still inside", what, sb.outstanding()));
+      sb.report_pending();
+    end
+    sb.expect_dark = 1'b1;
+    $display("test: slices off at cycle %0d", cycle);
+  endtask
+
+  task automatic power_up(string what);
+    int waited = 0;
+    $display("test: power-up (%s) at cycle %0d", what, cycle);
+    @(negedge clk_reg);
+    pwr_sw_good = 1'b1;
+    pwr_off_req = 1'b0;
+
+    // Slice reset holds 16 cycles after the request crosses
+    sb.closed_until = cycle + 20;
+    sb.expect_dark = 1'b0;
+    sb.expect_closed = 1'b0;
+    while (pwr_off_ack !== 1'b0) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("%s: pwr_off_ack stays high", what));
+        return;
+      end
+    end
+  endtask
+
+  // Drain and credit balance
+
+  task automatic drain_all(string what);
+    logic [31:0] status;
+    write_register(REG_CTRL, regs.ctrl | 32'h1);
+    wait_cycles(10);
+    sb.expect_closed = 1'b1;
+    wait_status(32'hFF, 32'hFF, 200, {what, ": drain"}, status);
+    wait_cycles(4);
+    if (sb.outstanding() != 0) begin
+      fail($sformatf("%s: STATUS idle with %0d requests still inside", what, sb.outstanding()));
+      sb.report_pending();
+    end
+  endtask
+
+  task automatic undrain();
+    sb.expect_closed = 1'b0;
+    write_register(REG_CTRL, regs.ctrl & ~32'h1);
+  endtask
+
+  // Queue requests whose keys all hash to one channel, each to its own row
+  task automatic fill_channel(int port, int channel, int count);
+    int found = 0;
+    logic [39:0] line;
+    for (int i = 0; i < 8192 && found < count; i++) begin
+      line = {32'h0007_0000 + 32'(port) * 32'h2000 + 32'(i), 4'(i), 4'(i * 3)};
+      if (channel_of(line[39:4], sb.masks) == channel[2:0]) begin
+        port_queue[port].push_back({1'b1, 4'hF, 19'd0, line});
+        found++;
+      end
+    end
+  endtask
+
+  // Hold every credit and fill each channel with single-request batches:
+  // exactly CREDIT.value requests must pass on each channel
+  task automatic credit_probe();
+    int base[8];
+    int limit;
+    int quiet;
+    int waited;
+    logic [31:0] saved_batch;
+
+    limit = channels.limit;
+    saved_batch = regs.batch;
+    $display("test: credit balance, %0d per channel", limit);
+    write_register(REG_BATCH, 32'd1);
+    waited = 0;
+    while (channels.total_held() != 0 && waited < 1000) begin
+      @(negedge clk_mp);
+      waited++;
+    end
+    if (channels.total_held() != 0) fail("credits not returned before the balance check");
+
+    channels.frozen = 1'b1;
+    sb.suspend_bound();
+    for (int c = 0; c < 8; c++) base[c] = channels.received[c];
+
+    // Port c sends only requests for channel c
+    for (int c = 0; c < 8; c++) fill_channel(c, c, limit + 4);
+    for (int p = 0; p < 8; p++) begin
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = 100;
+      drop_pct[p] = 0;
+    end
+    traffic_on = 1'b1;
+
+    quiet = 0;
+    waited = 0;
+    while ((quiet < 64 || !queues_empty()) && waited < 3000) begin
+      @(negedge clk_mp);
+      quiet = (ch_valid == 8'h0) ? quiet + 1 : 0;
+      waited++;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (channels.received[c] - base[c] != limit)
+        fail($sformatf("credit balance: channel %0d took %0d requests on %0d credits",
+                       c, channels.received[c] - base[c], limit));
+    end
+
+    channels.frozen = 1'b0;
+    wait_delivered(2000, "credit balance");
+    stop_traffic();
+    sb.resume_bound();
+    write_register(REG_BATCH, saved_batch);
+  endtask
+
+  task automatic finish_run();
+    int waited = 0;
+    $display("test: final drain at cycle %0d", cycle);
+    stop_traffic();
+    channels.throttle_pct = 0;
+    channels.stall_pct = 0;
+    channels.frozen = 1'b0;
+    if (sb.change_open) finish_mask_change(400);
+    drain_all("final");
+    undrain();
+    credit_probe();
+    while (channels.total_held() != 0 && waited < 1000) begin
+      @(negedge clk_mp);
+      waited++;
+    end
+    if (channels.total_held() != 0) fail($sformatf("%0d credits never returned", channels.total_held()));
+    if (sb.outstanding() != 0) begin
+      fail($sformatf("%0d accepted requests never delivered", sb.outstanding()));
+      sb.report_pending();
+    end
+    check_all_registers();
+  endtask
+
+  // Tests
+
+  task automatic start_streams();
+    for (int p = 0; p < 8; p++) begin
+      stream_base[p] = {4'(p), 12'h000, 20'(p * 16 + 40000 * p), 4'h0};
+      stream_count[p] = 0;
+    end
+    set_traffic(MODE_STREAM, 100);
+  endtask
+
+  // Every port streams sequential writes at full rate
+  task automatic test_workload();
+    real throughput;
+    channels.latency = 3;
+    start_streams();
+    wait_cycles(400);
+    sb.start_window();
+    wait_cycles(2400);
+    sb.stop_window();
+    throughput = sb.window_throughput_pct();
+    $display("FIGURE throughput_pct %0.1f", throughput);
+    $display("test: accepted %0.1f%% of port-cycles", sb.window_accept_pct(8));
+    if (throughput < 90.0) fail($sformatf("throughput %0.1f%% below 90%%", throughput));
+    stop_traffic();
+  endtask
+
+  // Random mixed traffic with credit back-pressure
+  task automatic test_random();
+    pool_row_base = 32'h0003_0000 + 32'(random_below(4096));
+    pool_rows = 3 + seed % 5;
+    pool_banks = 1 + seed % 3;
+    read_pct = 40;
+    set_traffic(MODE_RANDOM, 70);
+    for (int p = 0; p < 8; p++) drop_pct[p] = 4;
+
+    $display("test: random traffic, %0d rows in %0d banks", pool_rows, pool_banks);
+    wait_cycles(1000);
+
+    $display("test: credit back-pressure");
+    sb.suspend_bound();
+    channels.throttle_pct = 40;
+    channels.stall_pct = 8;
+    wait_cycles(1200);
+    channels.throttle_pct = 0;
+    channels.stall_pct = 0;
+    wait_cycles(300);
+    sb.resume_bound();
+
+    $display("test: small batches and short ages under traffic");
+    write_register(REG_BATCH, 32'd4);
+    write_register(REG_AGE, 32'h0010_0020);
+    for (int p = 0; p < 8; p++) valid_pct[p] = 90;
+    wait_cycles(1000);
+    channels.throttle_pct = 20;
+    sb.suspend_bound();
+    wait_cycles(600);
+    stop_traffic();
+  endtask
+
+  // Same-line order and several groups of one row
+  task automatic pace_port(int port, int gap, int count, logic [39:0] line);
+    for (int i = 0; i < count; i++) begin
+      port_queue[port].push_back({1'b1, 4'(1 << (i % 4)), 19'd0, line + 40'(i % 3)});
+      wait_cycles(gap);
+    end
+  endtask
+
+  task automatic test_order();
+    logic [39:0] lines[5];
+    logic [39:0] row_line;
+
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, 32'h0008_000C);
+
+    lines[0] = 40'h00_1234_5670;
+    lines[1] = 40'h00_1234_5671;
+    lines[2] = 40'h00_1234_5672;
+    lines[3] = 40'h00_1299_5673;
+    lines[4] = 40'h00_1234_5A74;
+
+    // Port 0 repeats a few lines, the others share them
+    for (int i = 0; i < 600; i++) begin
+      port_queue[0].push_back({random_below(2) == 1, 4'(random_below(15) + 1), 19'd0, lines[random_below(5)]});
+      for (int p = 2; p < 8; p++)
+        port_queue[p].push_back({random_below(2) == 1, 4'hF, 19'd0, lines[random_below(5)]});
+    end
+    for (int p = 0; p < 8; p++) begin
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = (p == 0) ? 80 : 40;
+    end
+    traffic_on = 1'b1;
+
+    // Port 1 sends one row at gaps around the age limit
+    row_line = 40'h00_0ABC_D100;
+    for (int gap = 5; gap <= 14; gap++) pace_port(1, gap, 12, row_line + 40'(gap * 256));
+
+    wait_delivered(4000, "order");
+    $display("test: largest run of one key on a channel: %0d", sb.max_segment);
+    stop_traffic();
+  endtask
+
+  // Groups that only age can release
+  task automatic test_age();
+    logic [39:0] line;
+    longint write_cycle;
+
+    write_register(REG_AGE, 32'h0010_0028);
+    sb.age_ceiling_cycles = age_ceiling(regs);
+    $display("test: trickle with AGE stream 40, random 16");
+
+    // Up to three rows per bank and port, one request every 20 to 60 cycles
+    for (int step = 0; step < 40; step++) begin
+      for (int p = 0; p < 8; p++) begin
+        line = {32'h0020_0000 + 32'(p * 64) + 32'(random_below(3)), 4'(random_below(16)), 4'(random_below(16))};
+        if (random_below(4) == 0 && stream_count[p] != 0) line = stream_base[p] + 40'd1;
+        port_queue[p].push_back({1'b0, 4'hF, 19'd0, line});
+        stream_base[p] = line;
+        stream_count[p] = 1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        port_mode[p] = MODE_QUEUE;
+        valid_pct[p] = 100;
+      end
+      traffic_on = 1'b1;
+      wait_cycles(20 + random_below(40));
+    end
+    wait_delivered(1000, "age trickle");
+    $display("test: longest wait %0d cycles", sb.max_latency);
+
+    // Lowering the limit releases groups that are already past it
+    $display("test: AGE lowered with old groups open");
+    write_register(REG_AGE, 32'h03E8_03E8);
+    sb.age_ceiling_cycles = age_ceiling(regs);
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 6; b++)
+        port_queue[p].push_back({1'b1, 4'hF, 19'd0, 32'h0030_0000 + 32'(p * 16 + b), 4'(b), 4'(p)});
+    wait_cycles(300);
+    if (sb.outstanding() == 0) fail("groups released before their age limit of 1000");
+    write_cycle = cycle;
+    write_register(REG_AGE, 32'h0010_0010);
+    wait_delivered(200, "AGE lowered");
+    $display("test: old groups out %0d cycles after the write began", cycle - write_cycle);
+    stop_traffic();
+  endtask
+
+  // clk_mp reset alone in mid-traffic
+  task automatic test_mp_reset();
+    longint release_cycle = 0;
+
+    write_register(REG_CREDIT, 32'd24);
+    write_register(REG_BATCH, 32'd8);
+    pool_rows = 6;
+    pool_banks = 3;
+    set_traffic(MODE_RANDOM, 80);
+    wait_cycles(800);
+
+    // A configuration write during the reset waits for its end
+    fork
+      begin
+        reset_mp(40);
+        release_cycle = cycle;
+      end
+      begin
+        wait_cycles(2);
+        write_register(REG_AGE, 32'h0030_0080);
+        if (release_cycle == 0) fail("AGE write acknowledged while clk_mp was in reset");
+      end
+      begin
+        wait_cycles(1);
+        set_traffic(MODE_RANDOM, 100);
+      end
+    join
+    if (regs.age != 32'h0030_0080) fail("AGE write during clk_mp reset was lost");
+    wait_ready(8'hFF, 400, "after clk_mp reset");
+    $display("test: ports open %0d cycles after the reset", cycle - release_cycle);
+    check_status_on("after clk_mp reset");
+    check_all_registers();
+    set_traffic(MODE_RANDOM, 70);
+    wait_cycles(1200);
+    stop_traffic();
+  endtask
+
+  // clk_reg reset alone in mid-traffic
+  task automatic test_reg_reset();
+    logic [31:0] data;
+
+    write_register(REG_AGE, 32'h0020_0050);
+    write_register(REG_BATCH, 32'd12);
+    start_streams();
+    for (int p = 4; p < 8; p++) port_mode[p] = MODE_RANDOM;
+    pool_rows = 5;
+    wait_cycles(500);
+
+    reset_reg(3);
+    check_register(REG_AGE);
+    check_all_registers();
+    check_status_on("after clk_reg reset");
+    wait_cycles(500);
+
+    // Hold credits so that a mask change stays pending across the reset
+    $display("test: clk_reg reset during a pending mask change");
+    sb.suspend_bound();
+    channels.frozen = 1'b1;
+    wait_cycles(60);
+    write_mask(8'h08, 32'h0000_0123, 0);
+    read_status(data);
+    if (data[STATUS_MASKS_ACTIVE] !== 1'b0 && sb.outstanding() != 0)
+      fail($sformatf("STATUS %08h: masks active with requests held inside", data));
+    reset_reg(2);
+    check_register(8'h08);
+    read_status(data);
+    if (data[STATUS_MASKS_ACTIVE] !== 1'b0 && sb.outstanding() != 0)
+      fail($sformatf("STATUS %08h after clk_reg reset: pending mask change lost", data));
+    check_all_registers();
+    channels.frozen = 1'b0;
+    finish_mask_change(400);
+    sb.resume_bound();
+    wait_cycles(800);
+    stop_traffic();
+  endtask
+
+  // Power-down and power-up in mid-stream
+  task automatic test_power();
+    logic [31:0] status;
+
+    start_streams();
+    wait_cycles(500);
+    power_down("mid-stream");
+
+    // Registers stay reachable while the slices are off
+    read_status(status);
+    if (status[STATUS_POWERED] !== 1'b0) fail($sformatf("STATUS %08h while off", status));
+    if (status[STATUS_CONFIGURED] !== 1'b1) fail($sformatf("STATUS %08h: configuration lost while off", status));
+    check_all_registers();
+
+    // Masks load at once while off
+    write_mask(8'h0A, 32'h0000_0242, 6);
+    write_mask(8'h0B, 32'h0000_0001, 6);
+
+    // The power state survives a clk_reg reset
+    reset_reg(3);
+    check_register(8'h0B);
+    repeat (6) @(negedge clk_reg);
+    if (pwr_off_ack !== 1'b1) fail("pwr_off_ack not restored after clk_reg reset while off");
+
+    // The board removes VDD_SW and brings it back
+    @(negedge clk_reg);
+    pwr_sw_good = 1'b0;
+    wait_cycles(200);
+    power_up("mid-stream");
+    wait_ready(8'hFF, 400, "after power-up");
+    check_status_on("after power-up");
+    wait_cycles(600);
+
+    // Make each slice in turn the only one with work, behind a slow channel
+    for (int victim = 0; victim < 8; victim++) begin
+      stop_traffic();
+      port_queue[victim].delete();
+      fill_channel(victim, victim, 60);
+      port_mode[victim] = MODE_QUEUE;
+      valid_pct[victim] = 100;
+      channels.slow_pct[victim] = 85;
+      sb.suspend_bound();
+      wait_cycles(80);
+      power_down($sformatf("slice %0d drains last", victim));
+      channels.slow_pct[victim] = 0;
+      power_up($sformatf("slice %0d drained last", victim));
+      wait_ready(8'hFF, 400, "after power-up");
+      sb.resume_bound();
+    end
+
+    // Power-down from idle, with writes arriving as draining starts
+    $display("test: power-down from idle");
+    stop_traffic();
+    wait_delivered(1000, "before idle power-down");
+    for (int p = 0; p < 8; p++) port_mode[p] = MODE_QUEUE;
+    fork
+      power_down("idle");
+      for (int p = 0; p < 8; p++) begin
+        port_queue[p].push_back({1'b1, 4'h3, 19'd0, 40'h00_00A0_0000 + 40'(p * 4096)});
+        wait_cycles(5);
+      end
+    join
+    wait_cycles(100);
+    power_up("idle");
+    wait_delivered(1000, "after idle power-down");
+    stop_traffic();
+  endtask
+
+  // Mask changes under traffic
+  task automatic test_masks();
+    masks_t next;
+
+    pool_rows = 3;
+    pool_banks = 2;
+    pool_lines = 3;
+    set_traffic(MODE_RANDOM, 70);
+    start_streams();
+    for (int p = 2; p < 8; p++) port_mode[p] = MODE_RANDOM;
+    for (int p = 0; p < 8; p++) valid_pct[p] = 70;
+    wait_cycles(400);
+
+    $display("test: mask change under traffic");
+    next[0] = 36'h0_0000_0231;
+    next[1] = 36'h0_0001_0412;
+    next[2] = 36'h1_0000_0884;
+    write_masks(next);
+    wait_cycles(300);
+    next[0] = 36'h8_0000_0111;
+    next[1] = 36'h0_0000_0222;
+    next[2] = 36'h0_0000_0444;
+    write_mask(8'h09, 32'h8, 400);
+    write_mask(8'h08, 32'h111, 400);
+    wait_cycles(300);
+
+    stop_traffic();
+  endtask
+
+  // Memory BIST from the register port, between bursts of traffic
+  task automatic test_bist();
+    logic [31:0] status;
+
+    pool_rows = 5;
+    pool_banks = 2;
+    set_traffic(MODE_RANDOM, 80);
+    wait_cycles(400);
+
+    $display("test: memory BIST");
+    drain_all("BIST");
+    write_register(REG_CTRL, 32'h3);
+    wait_status(32'h0000_FF00, 32'h0000_FF00, 600, "BIST done", status);
+    $display("test: BIST done, STATUS %08h at cycle %0d", status, cycle);
+    if (status[23:16] !== 8'h0) fail($sformatf("BIST fail %02h", status[23:16]));
+    if (status[7:0] !== 8'hFF) fail($sformatf("STATUS idle %02h during BIST", status[7:0]));
+    write_register(REG_CTRL, 32'h1);
+    wait_status(32'h00FF_FF00, 32'h0, 6, "BIST cleared", status);
+    undrain();
+    wait_ready(8'hFF, 200, "after BIST");
+    check_status_on("after BIST");
+    wait_cycles(600);
+    stop_traffic();
+  endtask
+
+  // Each port interleaves five sequential streams in a bank of its own.
+  // The fifth row releases the oldest group, and the request then waits in
+  // the skid buffer with the port closed until a row is free a few cycles
+  // later, so each request costs a handful of cycles. At least one request
+  // in ten cycles is expected on every port.
+  task automatic test_five_rows();
+    real rate;
+    for (int p = 0; p < 8; p++) begin
+      five_bank[p] = 4'(p * 2 + 1);
+      stream_count[p] = 0;
+    end
+    set_traffic(MODE_FIVE, 100);
+    wait_cycles(300);
+    sb.start_window();
+    wait_cycles(1200);
+    sb.stop_window();
+    rate = sb.window_accept_pct(8);
+    $display("FIGURE five_rows_rate_pct %0.1f", rate);
+    if (rate < 10.0) fail($sformatf("five-row rate %0.1f%% below 10%%", rate));
+    stop_traffic();
+  endtask
+
+  // Masks that give each batch of a stream an unrelated channel.
+  // Collisions between slices cost throughput, so only a floor of 40% is
+  // checked to catch a stalled arbiter.
+  task automatic test_random_hash();
+    masks_t next;
+    real throughput;
+    next[0] = 36'h5_A3C9_6E17;
+    next[1] = 36'hC_3F05_A9D2;
+    next[2] = 36'h9_6B7E_1C45;
+    write_masks(next);
+    channels.latency = 3;
+    start_streams();
+    wait_cycles(400);
+    sb.start_window();
+    wait_cycles(2000);
+    sb.stop_window();
+    throughput = sb.window_throughput_pct();
+    $display("FIGURE random_channel_throughput_pct %0.1f", throughput);
+    $display("test: accepted %0.1f%% of port-cycles", sb.window_accept_pct(8));
+    if (throughput < 40.0) fail($sformatf("random-channel throughput %0.1f%% below 40%%", throughput));
+    stop_traffic();
+  endtask
+
+  // Register refusals, then full batches on 16 credits
+  task automatic test_limits();
+    logic [31:0] data;
+    logic [7:0] unlisted[7] = '{8'h05, 8'h07, 8'h0E, 8'h11, 8'h3F, 8'h80, 8'hFF};
+
+    $display("test: register refusals");
+    write_register(REG_CREDIT, 32'd15);
+    check_register(REG_CREDIT);
+    write_register(REG_CREDIT, 32'd0);
+    check_register(REG_CREDIT);
+    write_register(REG_CREDIT, 32'd127);
+    check_register(REG_CREDIT);
+    write_register(REG_CREDIT, 32'd16);
+    check_register(REG_CREDIT);
+    write_register(REG_BATCH, 32'd0);
+    check_register(REG_BATCH);
+    write_register(REG_BATCH, 32'd17);
+    check_register(REG_BATCH);
+    write_register(REG_BATCH, 32'd31);
+    check_register(REG_BATCH);
+    write_register(REG_BATCH, 32'd1);
+    check_register(REG_BATCH);
+    write_register(REG_BATCH, 32'd16);
+    check_register(REG_BATCH);
+    write_register(REG_AGE, 32'h0);
+    check_register(REG_AGE);
+    write_register(REG_AGE, 32'h0030_0000);
+    check_register(REG_AGE);
+    write_register(REG_AGE, 32'h0000_0050);
+    check_register(REG_AGE);
+    write_register(REG_AGE, 32'h03FF_03FF);
+    check_register(REG_AGE);
+    write_register(REG_AGE, 32'h0040_0100);
+    check_register(REG_AGE);
+    foreach (unlisted[i]) begin
+      write_register(unlisted[i], 32'hFFFF_FFFF);
+      check_register(unlisted[i]);
+    end
+    write_register(REG_ID, 32'h0);
+    check_register(REG_ID);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    check_status_on("after STATUS write");
+
+    // CREDIT takes effect at the next clk_mp reset
+    reset_mp(4);
+    wait_ready(8'hFF, 400, "after clk_mp reset");
+    channels.latency = 12;
+    sb.segment_limit = 16;
+
+    $display("test: partial-sector writes to one row, BATCH 16, CREDIT 16");
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < 64; i++)
+          port_queue[p].push_back({1'b1, 4'(1 << (i % 4)) | 4'(round * (i % 2)), 19'd0,
+                                   32'h0050_0000 + 32'(p % 4), 4'(p), 4'(i % 16)});
+        port_mode[p] = MODE_QUEUE;
+        valid_pct[p] = (round == 0) ? 100 : 60;
+      end
+      traffic_on = 1'b1;
+      wait_delivered(6000, "partial-sector writes");
+    end
+    $display("test: largest run of one key on a channel: %0d", sb.max_segment);
+    stop_traffic();
+  endtask
+
+  // Run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
+    channels.random_state = 32'h2545_f491 ^ (seed * 32'h0001_0003 + 7);
+    $display("test: %s, seed %0d, clk_mp period %0.3f ns", test_name, seed, period_mp);
+
+    fork
+      begin
+        #(watchdog_ns);
+        $display("error: watchdog expired at cycle %0d", cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    reset_both();
+    if ($test$plusargs("trace")) begin
+      fork
+        forever begin
+          @(negedge clk_mp);
+          $display("trace %0d rst %b%b ready %02h valid %02h ch %02h credit %02h ack %b", cycle, rst_mp_n, rst_reg_n,
+                   l2_ready, l2_valid, ch_valid, ch_credit, reg_ack);
+        end
+      join_none
+    end
+    wait_ready(8'hFF, 400, "after reset");
+    check_status_on("after reset");
+    if (sb.masks != masks_of(regs)) fail("mask model out of step");
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "order":       test_order();
+      "age":         test_age();
+      "mp_reset":    test_mp_reset();
+      "reg_reset":   test_reg_reset();
+      "power":       test_power();
+      "masks":       test_masks();
+      "bist":        test_bist();
+      "five_rows":   test_five_rows();
+      "random_hash": test_random_hash();
+      "limits":      test_limits();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+
+    $display("summary: %0d accepted, %0d delivered, %0d discarded by reset, longest wait %0d cycles, %0d cycles",
+             sb.accepted_total, sb.delivered_total, sb.discarded_total, sb.max_latency, cycle);
+    for (int p = 0; p < 8; p++)
+      $display("summary: port %0d: %0d accepted, longest wait %0d cycles", p, sb.accepted_port[p], sb.max_latency_port[p]);
+    if (errors + sb.errors + channels.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors + sb.errors + channels.errors);
+    end
+    $finish;
+  end
+
+endmodule
