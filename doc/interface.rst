@@ -208,8 +208,8 @@ A later request to the row of a released group opens a new group, so one row
 can have several groups. A released group is offered to the top and sent as
 one batch. A group is offered only once every older group of its row has been
 granted, so the groups of one row leave in the order in which they opened.
-Groups of different rows, in one bank or in several, are offered in any
-order. A released group keeps its place in the slice until it is granted, so
+Groups of different rows, in one bank or in several, can be offered and wait
+in the top at the same time, in any order. A released group keeps its place in the slice until it is granted, so
 a bank never holds more than three groups, whatever their state. A request
 for a bank that has no collecting group of its row and no free place waits in
 the skid buffer until a group of that bank is granted.
@@ -588,8 +588,10 @@ in cycle t+L or later, so the windows of one slice follow each other without
 overlap and may abut. The same holds for the batches of one channel. A
 refused group is offered again later. A grant of a stored batch and the
 refusal of a new offer can arrive in the same cycle. The slice offers at most
-one group per cycle, and offers a group only once every older group of its
-row has been granted.
+one group per cycle, a group has at most one offer outstanding, and a group is
+offered only once every older group of its row has been granted, so several
+groups of one bank can be offered at once. After a refusal the bank's next
+offer goes to another of its groups, if it has one ready.
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.

@@ -51,12 +51,15 @@ module morlaix_slice #(
   wire               i1_valid;
   wire [35:0]        i1_key;
   wire               i1_stream;
+  wire               i1_indexed;
+  wire [8:0]         i1_index;
   wire               place;
   wire               link;
   wire [8:0]         link_tail;
 
   wire               alloc_valid;
   wire [8:0]         alloc_index;
+  wire               alloc_take;
   wire [9:0]         free_count;
   wire               app_valid;
   wire [8:0]         app_index;
@@ -68,7 +71,6 @@ module morlaix_slice #(
   wire [4:0]         walk_len;
 
   wire [ENTRIES-1:0] candidate;
-  wire [15:0]        bank_offered;
   wire               offer_valid;
   wire [6:0]         offer_entry;
   wire [35:0]        offer_key;
@@ -120,8 +122,12 @@ module morlaix_slice #(
     .i1_valid       (i1_valid),
     .i1_key         (i1_key),
     .i1_stream      (i1_stream),
+    .i1_indexed     (i1_indexed),
+    .i1_index       (i1_index),
     .place          (place),
+    .alloc_valid    (alloc_valid),
     .alloc_index    (alloc_index),
+    .alloc_take     (alloc_take),
     .link           (link),
     .link_tail      (link_tail),
     .app_valid      (app_valid),
@@ -154,13 +160,12 @@ module morlaix_slice #(
     .i1_valid     (i1_valid),
     .i1_key       (i1_key),
     .i1_stream    (i1_stream),
-    .alloc_valid  (alloc_valid),
-    .alloc_index  (alloc_index),
+    .i1_indexed   (i1_indexed),
+    .i1_index     (i1_index),
     .place        (place),
     .link         (link),
     .link_tail    (link_tail),
     .candidate    (candidate),
-    .bank_offered (bank_offered),
     .offer_valid  (offer_valid),
     .offer_entry  (offer_entry),
     .offer_key    (offer_key),
@@ -181,7 +186,6 @@ module morlaix_slice #(
     .clk          (clk_mp),
     .rst_n        (rst_n),
     .candidate    (candidate),
-    .bank_offered (bank_offered),
     .offer_valid  (offer_valid),
     .offer_entry  (offer_entry),
     .offer_key    (offer_key),
@@ -206,7 +210,7 @@ module morlaix_slice #(
     .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_index (alloc_index),
-    .alloc_take  (place),
+    .alloc_take  (alloc_take),
     .free_count  (free_count),
     .app_valid   (app_valid),
     .app_index   (app_index),
@@ -226,9 +230,9 @@ module morlaix_slice #(
   );
 
 `ifndef SYNTHESIS
-  // Model the reads of the walk in progress
-  // A walk of length L reads in its start cycle and the L - 1 cycles after,
-  // and the store takes the next start no earlier than that last read.
+  // Check the walk windows
+  // A walk of length L started in cycle n reads in cycles n to n+L-1, and
+  // the top's slice window puts the next start in n+L or later.
   reg [4:0] reads_left;
 
   always @(posedge clk_mp) begin
@@ -243,7 +247,7 @@ module morlaix_slice #(
 
   always @(posedge clk_mp) begin
     if (rst_n) begin
-      assert (!(grant_valid && reads_left > 5'd1)) else $error("walk_start with %0d reads of the previous walk left", reads_left);
+      assert (!(grant_valid && reads_left != 5'd0)) else $error("walk_start with %0d reads of the previous walk left", reads_left);
     end
   end
 `endif

@@ -12,13 +12,12 @@ module slice_group_table #(
   input                         i1_valid,
   input      [35:0]             i1_key,
   input                         i1_stream,
-  input                         alloc_valid,
-  input      [8:0]              alloc_index,
+  input                         i1_indexed,
+  input      [8:0]              i1_index,
   output                        place,
   output                        link,
   output reg [8:0]              link_tail,
   output     [16*OPEN_ROWS-1:0] candidate,
-  output     [15:0]             bank_offered,
   input                         offer_valid,
   input      [6:0]              offer_entry,
   output reg [35:0]             offer_key,
@@ -49,7 +48,11 @@ module slice_group_table #(
   wire [WAYS*ENTRIES-1:0] entry_older;
   wire [ENTRIES-1:0]     entry_oldest;
   wire [ENTRIES-1:0]     entry_free;
-  wire [ENTRIES-1:0]     entry_offered;
+  wire [ENTRIES-1:0]     entry_offerable;
+  wire [ENTRIES-1:0]     entry_granted;
+  wire [ENTRIES-1:0]     entry_waiting;
+  wire [ENTRIES-1:0]     entry_deferred;
+  wire [ENTRIES-1:0]     entry_offer_hit;
 
   // Select the ways of the I1 bank
   wire [3:0]  i1_bank = i1_key[3:0];
@@ -89,6 +92,7 @@ module slice_group_table #(
   // here and is released at the same clock edge, so a group never turns
   // released while an append to it is still in I2.
   reg [WAYS-1:0] way_open;
+  reg [WAYS-1:0] way_same_row;
   reg [WAYS-1:0] way_hit;
   reg [WAYS-1:0] way_free;
   reg [5*WAYS-1:0] way_count_plus;
@@ -96,7 +100,8 @@ module slice_group_table #(
   always @(*) begin
     for (way = 0; way < WAYS; way = way + 1) begin
       way_open[way] = (way_state[2*way +: 2] == COLLECTING) & ~way_aged[way] & ~drain & (way_count[5*way +: 5] < batch_max);
-      way_hit[way] = way_open[way] & (way_row[32*way +: 32] == i1_row);
+      way_same_row[way] = way_row[32*way +: 32] == i1_row;
+      way_hit[way] = way_open[way] & way_same_row[way];
       way_free[way] = way_state[2*way +: 2] == FREE;
       way_count_plus[5*way +: 5] = way_count[5*way +: 5] + 5'd1;
     end
@@ -107,7 +112,7 @@ module slice_group_table #(
   wire [WAYS-1:0] first_free = way_free & (~way_free + {{(WAYS-1){1'b0}}, 1'b1});
   wire [WAYS-1:0] target = any_hit ? way_hit : first_free;
 
-  assign place = i1_valid & alloc_valid & (any_hit | any_free);
+  assign place = i1_valid & i1_indexed & (any_hit | any_free);
   assign link = any_hit;
 
   // Release the oldest group when a new row finds every way collecting
@@ -170,7 +175,7 @@ module slice_group_table #(
           stream <= 1'b0;
         end else if (prepare) begin
           row <= i1_row;
-          head <= alloc_index;
+          head <= i1_index;
           stream <= i1_stream;
         end
       end
@@ -181,10 +186,10 @@ module slice_group_table #(
           tail <= 9'd0;
           count <= 5'd0;
         end else if (free) begin
-          tail <= alloc_index;
+          tail <= i1_index;
           count <= 5'd1;
         end else if (append) begin
-          tail <= alloc_index;
+          tail <= i1_index;
           count <= append_count;
         end
       end
@@ -239,7 +244,9 @@ module slice_group_table #(
       assign entry_state[2*entry +: 2] = state;
       assign entry_aged[entry] = aged;
       assign entry_free[entry] = free;
-      assign entry_offered[entry] = state == OFFERED;
+      assign entry_granted[entry] = grant_hit;
+
+      assign entry_offer_hit[entry] = offer_hit;
 
       // Keep the opening order against each later way of the bank
       // A set bit means this way opened before the other one.
@@ -266,37 +273,90 @@ module slice_group_table #(
       end
 
       assign entry_oldest[entry] = &entry_older[WAYS*entry +: WAYS];
+
+      // Wait for the older groups of the same row
+      // An opening group marks every way of its bank that holds a group of
+      // its row. Such a group is closed and older, and the mark clears when
+      // it is granted.
+      wire [WAYS-1:0] row_wait;
+
+      for (other = 0; other < WAYS; other = other + 1) begin : gen_wait
+        if (other != WAY) begin : gen_way
+          reg  waiting;
+          wire other_granted = entry_granted[BANK*WAYS+other];
+
+          always @(posedge clk) begin
+            if (!rst_n) begin
+              waiting <= 1'b0;
+            end else if (open) begin
+              waiting <= way_same_row[other] & ~way_free[other] & ~other_granted;
+            end else if (other_granted) begin
+              waiting <= 1'b0;
+            end
+          end
+
+          assign row_wait[other] = waiting;
+        end else begin : gen_self
+          assign row_wait[other] = 1'b0;
+        end
+      end
+
+      // Let the next offer of the bank pass over a refused group
+      // Without this a group that is refused for as long as its channel is
+      // stalled would take every offer of its bank. The mark clears at the
+      // next offer of the bank, so the group keeps its age for the one after.
+      reg  deferred;
+      wire bank_offer = |entry_offer_hit[BANK*WAYS +: WAYS];
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          deferred <= 1'b0;
+        end else if (refuse_hit) begin
+          deferred <= 1'b1;
+        end else if (bank_offer) begin
+          deferred <= 1'b0;
+        end
+      end
+
+      assign entry_deferred[entry] = deferred;
+
+      // Offer a released group once its row is clear
+      // The group in the offer stage is still released and is left out.
+      assign entry_waiting[entry] = |row_wait;
+      assign entry_offerable[entry] = (state == RELEASED) & ~entry_waiting[entry] & ~offer_hit;
     end
   endgenerate
 
-  // Find the oldest released group of each bank
-  reg [ENTRIES-1:0] oldest_released;
+  // Find the oldest offerable group of each bank
+  // Deferred groups are left out when the bank has any other.
+  reg [ENTRIES-1:0] pool;
+  reg [ENTRIES-1:0] first_offerable;
   reg               before_all;
   integer           first;
   integer           second;
 
   always @(*) begin
     for (bank = 0; bank < 16; bank = bank + 1) begin
+      if (|(entry_offerable[bank*WAYS +: WAYS] & ~entry_deferred[bank*WAYS +: WAYS])) begin
+        pool[bank*WAYS +: WAYS] = entry_offerable[bank*WAYS +: WAYS] & ~entry_deferred[bank*WAYS +: WAYS];
+      end else begin
+        pool[bank*WAYS +: WAYS] = entry_offerable[bank*WAYS +: WAYS];
+      end
+    end
+    for (bank = 0; bank < 16; bank = bank + 1) begin
       for (first = 0; first < WAYS; first = first + 1) begin
-        before_all = entry_state[2*(bank*WAYS+first) +: 2] == RELEASED;
+        before_all = pool[bank*WAYS+first];
         for (second = 0; second < WAYS; second = second + 1) begin
           if (second != first) begin
-            before_all = before_all & ((entry_state[2*(bank*WAYS+second) +: 2] != RELEASED) | entry_older[WAYS*(bank*WAYS+first) + second]);
+            before_all = before_all & (~pool[bank*WAYS+second] | entry_older[WAYS*(bank*WAYS+first) + second]);
           end
         end
-        oldest_released[bank*WAYS+first] = before_all;
+        first_offerable[bank*WAYS+first] = before_all;
       end
     end
   end
 
-  assign candidate = oldest_released;
-
-  genvar offered_bank;
-  generate
-    for (offered_bank = 0; offered_bank < 16; offered_bank = offered_bank + 1) begin : gen_bank_offered
-      assign bank_offered[offered_bank] = |entry_offered[WAYS*offered_bank +: WAYS];
-    end
-  endgenerate
+  assign candidate = first_offerable;
 
   assign empty = &entry_free;
 
@@ -335,11 +395,18 @@ module slice_group_table #(
   reg [1:0] grant_state;
   reg [1:0] refuse_state;
   reg [1:0] offer_state;
+  reg       offer_waiting;
 
   always @(*) begin
     grant_state = entry_state[2*grant_entry +: 2];
     refuse_state = entry_state[2*refuse_entry +: 2];
     offer_state = entry_state[2*offer_entry +: 2];
+    offer_waiting = 1'b0;
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (offer_entry == index[6:0]) begin
+        offer_waiting = entry_waiting[index];
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -347,6 +414,7 @@ module slice_group_table #(
       assert (!(grant_valid && ({25'd0, grant_entry} > LAST_ENTRY || grant_state != OFFERED))) else $error("grant of group %0d, which is not offered", grant_entry);
       assert (!(refuse_valid && ({25'd0, refuse_entry} > LAST_ENTRY || refuse_state != OFFERED))) else $error("refusal of group %0d, which is not offered", refuse_entry);
       assert (!(offer_valid && offer_state != RELEASED)) else $error("offer of group %0d, which is not released", offer_entry);
+      assert (!(offer_valid && offer_waiting)) else $error("offer of group %0d before an older group of its row is granted", offer_entry);
       assert (!(grant_valid && refuse_valid && grant_entry == refuse_entry)) else $error("group %0d granted and refused at once", grant_entry);
       assert ((way_hit & (way_hit - 1'b1)) == 0) else $error("request hits two groups of bank %0d", i1_bank);
     end

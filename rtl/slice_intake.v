@@ -15,8 +15,12 @@ module slice_intake (
   output            i1_valid,
   output     [35:0] i1_key,
   output            i1_stream,
+  output            i1_indexed,
+  output     [8:0]  i1_index,
   input             place,
+  input             alloc_valid,
   input      [8:0]  alloc_index,
+  output            alloc_take,
   input             link,
   input      [8:0]  link_tail,
   output reg        app_valid,
@@ -36,6 +40,10 @@ module slice_intake (
   reg        use_slot1;
   reg [64:0] skid_slot0;
   reg [64:0] skid_slot1;
+  reg        slot0_indexed;
+  reg        slot1_indexed;
+  reg [8:0]  slot0_index;
+  reg [8:0]  slot1_index;
   wire       desc_clk;
   wire       app_clk;
 
@@ -118,9 +126,51 @@ module slice_intake (
     end
   end
 
+  // Take a descriptor index for the I1 request before its compare
+  // The index is taken in the first I1 cycle with one at the head of the
+  // free list, whether or not the request is placed, and a request that
+  // goes to the skid buffer keeps it. This keeps the row compare out of the
+  // free-list pop.
+  wire       i1_held = (use_slot0 & slot0_indexed) | (use_slot1 & slot1_indexed);
+  wire [8:0] held_index = use_slot0 ? slot0_index : slot1_index;
+
+  assign alloc_take = i1_valid & ~i1_held & alloc_valid;
+  assign i1_indexed = i1_held | alloc_valid;
+  assign i1_index = i1_held ? held_index : alloc_index;
+
+  // Keep the taken index with the request in the skid buffer
+  // The slot of a request from the port is written whether or not I1
+  // places it, like the request itself.
+  wire write_slot0 = taken & ~skid_write;
+  wire write_slot1 = taken & skid_write;
+  wire head_slot0 = use_slot0 & alloc_take;
+  wire head_slot1 = use_slot1 & alloc_take;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot0_indexed <= 1'b0;
+      slot0_index <= 9'd0;
+    end else if (write_slot0 | head_slot0) begin
+      slot0_indexed <= head_slot0 | (use_port & alloc_valid);
+      slot0_index <= alloc_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot1_indexed <= 1'b0;
+      slot1_index <= 9'd0;
+    end else if (write_slot1 | head_slot1) begin
+      slot1_indexed <= head_slot1 | (use_port & alloc_valid);
+      slot1_index <= alloc_index;
+    end
+  end
+
   // Open the port only with room for every request that can still arrive
   // The count covers the register, the skid buffer, a transfer in this
   // cycle and one more in the next, because free_count lags a take by one.
+  // A request in the skid buffer may hold its index already, so the count
+  // can be up to two higher than needed.
   wire [2:0] outstanding = {2'd0, taken} + {1'b0, skid_count} + {2'd0, l2_ready};
   wire       ready_next = ~port_closed & (skid_count_next == 2'd0) & (free_count > {7'd0, outstanding});
 
@@ -141,7 +191,7 @@ module slice_intake (
       app_tail <= 9'd0;
     end else begin
       app_valid <= place;
-      app_index <= alloc_index;
+      app_index <= i1_index;
       app_link <= link;
       app_tail <= link_tail;
     end

@@ -6,7 +6,6 @@ module slice_scheduler #(
   input                         clk,
   input                         rst_n,
   input      [16*OPEN_ROWS-1:0] candidate,
-  input      [15:0]             bank_offered,
   output reg                    offer_valid,
   output reg [6:0]              offer_entry,
   input      [35:0]             offer_key,
@@ -27,7 +26,6 @@ module slice_scheduler #(
   localparam ENTRIES = 16 * OPEN_ROWS;
   localparam WAYS = OPEN_ROWS;
 
-  reg [3:0] offer_bank;
   reg [3:0] last_bank;
   reg       sent_valid;
   reg [6:0] sent_entry;
@@ -35,20 +33,16 @@ module slice_scheduler #(
   reg [6:0] answer_entry;
   reg       refuse_q;
 
-  // Pick a bank round robin among those with a released group and none offered
-  // The bank in the offer stage counts as offered, because its state changes
-  // only at the end of that stage.
-  wire [15:0] bank_candidate;
-  wire [15:0] offer_stage = offer_valid ? (16'd1 << offer_bank) : 16'd0;
+  // Pick a bank round robin among those with an offerable group
+  wire [15:0] eligible;
 
   genvar bank;
   generate
     for (bank = 0; bank < 16; bank = bank + 1) begin : gen_bank
-      assign bank_candidate[bank] = |candidate[WAYS*bank +: WAYS];
+      assign eligible[bank] = |candidate[WAYS*bank +: WAYS];
     end
   endgenerate
 
-  wire [15:0] eligible = bank_candidate & ~bank_offered & ~offer_stage;
   wire [15:0] above_last = 16'hFFFE << last_bank;
   wire [15:0] eligible_above = eligible & above_last;
   wire [15:0] pool = (|eligible_above) ? eligible_above : eligible;
@@ -77,12 +71,10 @@ module slice_scheduler #(
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_entry <= 7'd0;
-      offer_bank <= 4'd0;
       last_bank <= 4'd15;
     end else begin
       offer_valid <= |eligible;
       offer_entry <= pick_entry;
-      offer_bank <= pick_bank_number;
       if (|eligible) begin
         last_bank <= pick_bank_number;
       end
