@@ -18,6 +18,30 @@ lef = "build/morlaix_slice/views/morlaix_slice.lef"
 gds = "build/morlaix_slice/6_final.gds"
 lib = { slow = "build/morlaix_slice/views/morlaix_slice_SS.lib", typical = "build/morlaix_slice/views/morlaix_slice_TT.lib", fast = "build/morlaix_slice/views/morlaix_slice_FF.lib" }
 
+# Drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports at speed: the chains are idle, so 10% of the period stands
+# outside; in shift 40% of the 10 ns period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "off"]
+input_ns = [0.0, 0.111]
+output_ns = [0.0, 0.111]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/morlaix.sdc"]

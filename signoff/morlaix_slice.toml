@@ -11,6 +11,31 @@ gds = "build/morlaix_slice/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
+# Port budgets of the slice: 150 ps inside for each data pin, the rest of
+# the cycle for the top's wire and registers; the reset gets 700 ps inside
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.381]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.931]
+output_ns = [0.0, 0.931]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.27]
+output_ns = [0.0, 9.82]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/morlaix_slice.sdc"]
