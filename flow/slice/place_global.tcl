@@ -1,0 +1,23 @@
+# Slice global placement
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 3_2_scan_stitch
+
+# Place for timing
+# Placement starts again from the stitched netlist, so the chains' nets pull
+# only as much as their weight in the wire length.
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# Repair slew, capacitance and fanout
+# This also builds the buffer tree of scan_en, which drives every scan flop
+# and clock gate.
+estimate_parasitics -placement
+repair_design
+
+# Repair setup
+# Clocks are still ideal, so only setup is repaired here; hold waits for the
+# clock tree.
+repair_timing -setup -skip_pin_swap
+
+report_placed_timing 3_3_place_global
+save_stage 3_3_place_global

@@ -1,0 +1,36 @@
+# Slice power grid
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_1_floorplan
+
+# Connect supplies
+# The slice has its own VDD and VSS. The top joins VDD to VDD_SW.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M1 rails follow the rows, doubled on M2 as the kit's cells expect. M5 and
+# M6 straps run over the core and the SRAMs, and the block pins are the M6
+# straps, where the top's M7 straps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM grid
+# The SRAMs' VDD and VSS are full-width M4 stripes, which the M5 straps cross.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -orient {R0} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_2_power_grid

@@ -1,0 +1,47 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 2_1_floorplan
+
+# Connect supplies
+# The top's cells are on VDD. Each slice's own VDD is the switched supply
+# VDD_SW, and VSS is common.
+add_global_connection -net VDD -inst_pattern {^(?!u_slice[0-7]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {^u_slice[0-7]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# Core grid
+# M1 rails follow the rows, doubled on M2, and meet the M7 straps through a
+# via stack. M7, M8 and M9 straps carry all three supplies across the whole
+# die: over the band VDD and VSS reach the rails, over the slices VDD_SW and
+# VSS reach the slices' M6 pins, and each net runs on without a break to the
+# bumps, so the grid of every slice joins those of the others.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VDD_SW VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0 -nets {VDD VDD_SW VSS}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0 -nets {VDD VDD_SW VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Vias between M8 and M9 stand 0.114 um apart, or the GDS wires break the
+# spacing rule.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slice connections
+# The M7 straps land on each slice's M6 pins. These vias stand 0.078 um
+# apart, or V6 breaks its spacing rule.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells morlaix_slice \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VDD_SW
+check_power_grid -net VSS
+
+save_stage 2_2_power_grid

@@ -1,0 +1,17 @@
+# Top scan swap
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+load_stage 2_2_power_grid
+
+# Swap flops for scan flops
+# The reset synchronizers' flops have an asynchronous reset and no scan twin,
+# so they stay as they are; scan_mode bypasses them in test.
+set swapped [scan_swap scan_en]
+puts "swapped $swapped flops for scan flops"
+
+# Join the new cells to the grid
+global_connect
+
+report_design_area
+save_stage 2_3_scan_swap
