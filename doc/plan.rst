@@ -171,15 +171,23 @@ channel and granting it later. The cycle-by-cycle timing is given in
 *Interface*, section *Offer, grant and refusal*. A refused group is offered
 again later.
 
-Each bank keeps its released groups in the order in which they opened. A
-bank offers its oldest released group first and has only one group offered
-at a time. A group counts as offered from its offer until it is granted.
-After a refusal the same group is the next offer of its bank, and while it
-waits in the top its bank offers nothing. Neither a refusal nor a wait in the
-top can therefore let a younger group of the bank overtake an older one, and
-two groups of one row leave in opening order whatever their ages. Among the
-banks that have a group ready to offer, the slice offers the one whose group
-is oldest.
+Order is kept between the groups of one row, and only there. When a group
+opens, I1 has already compared its row with every way of the bank, and the
+new entry records, one bit per way, which ways hold an older group of the
+same row. A grant clears the matching bit in every entry of the bank. A
+released group may be offered once its bits are all clear, so the groups of
+one row leave in opening order whatever their ages, while groups of other
+rows of the same bank can be offered and wait in the top at the same time.
+Each group has at most one offer outstanding, and the slice makes at most one
+offer per cycle, choosing between banks in round-robin order and the oldest
+offerable group within a bank. A refused group is marked deferred, so that
+the bank's next offer goes to another of its groups if one is ready. Without
+this, a group refused throughout a long credit stall took every offer of its
+bank.
+
+Released groups keep their entry until they are granted, so a bank never
+holds more than ``OPEN_ROWS`` groups in any state. A request for a bank with
+no collecting group of its row and no free way waits in the skid buffer.
 
 Because the top keeps a waiting batch for every slice and channel, a slice
 with work for several channels can have a batch queued on each of them at
@@ -257,6 +265,20 @@ loaded with ``CREDIT.value`` when the configuration first arrives after a
 ``ch_credit`` pulse. A channel's round-robin pointer stays on a candidate that
 lacks credits, so shorter batches from other slices cannot starve it.
 
+Two rules keep every stored batch moving. First, a batch that has waited 49 to
+64 cycles in its slot (four ticks of a shared 16-cycle timer) makes its
+channel reserve its slice. No other channel may then grant that slice, and
+the reserving channel grants only stored batches that end by the time the
+slice is free. Each channel and each slice holds at most one reservation.
+Without this, two channels that keep one slice busy in turn, out of phase,
+could hold a third batch of that slice off for ever. With credits returned in
+the cycle after each request, a reserved batch is granted within 88 cycles of
+being stored, and within 433 cycles behind every other reservation of its
+channel and slice. Second, a refusal records the refused group's number in
+the slot. Until that group is stored or granted, the slot takes no other
+group, so younger groups of the slice cannot take the slot in turn while the
+older one is refused each time.
+
 The matcher tells the power sequencer and the mask-change logic when no slot
 is valid and no window is active (``windows_idle``).
 
@@ -327,8 +349,11 @@ Power sequencer
 
 The power sequencer runs on ``clk_mp``. ``pwr_off_req`` and ``pwr_sw_good``
 are registered on ``clk_reg`` at the ports (reset value 0) and reach it
-through synchronizers. ``pwr_off_ack`` comes from a ``clk_reg`` register fed
-from the sequencer's state through a synchronizer. One register drives every
+through synchronizers. The sequencer acts on a power-up condition or a
+power-down request only after it has held for 4 cycles, because the two
+synchronizers can resolve a cycle apart when a ``clk_reg`` reset moves both
+port registers on one edge. ``pwr_off_ack`` comes from a ``clk_reg`` register
+fed from the sequencer's state through a synchronizer. One register drives every
 slice's ``rst_n`` and one is ``clamp_n_q``.
 
 .. list-table::
@@ -437,8 +462,12 @@ domains. Each passes a reset synchronizer, which asserts asynchronously and rele
 after two flip-flops, and which ``scan_mode`` bypasses so that the resets
 come straight from the pins. Because the ASAP7 scan
 flip-flops lack an asynchronous reset, all other registers reset
-synchronously. The slices' single reset input ``rst_n`` comes from a register
-in the power sequencer.
+synchronously. A synchronous reset would let a port complete one more
+transfer in the cycle in which its reset pin falls, so the asynchronously
+asserted synchronizer output also gates ``clamp_open`` (and with it
+``l2_ready`` and every slice output), ``ch_valid``, ``reg_ack``, ``reg_rdata``
+and ``pwr_off_ack``. The slices' single reset input ``rst_n`` comes from a
+register in the power sequencer.
 
 A ``clk_mp`` reset alone empties the datapath, clears the credit counters
 and sends the sequencer to its wait state. The ``clk_mp`` side then asks for

@@ -1,2 +1,4 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 synth-open-rows,2026-12-20,32e271e,morlaix_slice,synthesis,-95,,,,,4927,26037,runs/synth-open-rows.rst
+place-1,2026-12-20,96f1ba7,morlaix_slice,detailed placement,26.1,0,-9.3,,,5694,26810,runs/place-1.rst
+place-1,2026-12-20,96f1ba7,morlaix,detailed placement,28.3,0,-6.7,,,,22257,runs/place-1.rst
