@@ -183,8 +183,91 @@ runs, not here.
        slice and channel in the top, per-cycle matching, grants and
        refusals, windows tracked in the top) replaced the held batch
        request after the review above.
-     - open
-     - Needs its own review, in the same way as the plan, before the RTL
-       is frozen.
-     - the message model of offers, slots and refusals, the crossbar's
-       window assertions, ``order`` and ``random_hash``
+     - high
+     - Reviewed in the same way as the plan, from the requirements and
+       the changed plan alone. The findings are O1 to O9 below.
+     - the rows below
+   * - O1
+     - Slot (0,c) holds a batch. Slice 0 streams 16-request groups to
+       channel d and slice 1 streams to c, eight cycles out of phase. When
+       c is free slice 0 is busy, and when slice 0 is free c is busy, so
+       both channels run at full rate and the stored batch is never
+       granted.
+     - high
+     - A batch that has waited 49 to 64 cycles reserves its slice for its
+       channel. No other channel may grant the slice, and the channel
+       grants only batches that end by the time the slice is free. A
+       stored batch is then granted within 88 cycles, 433 behind other
+       reservations.
+     - ``age`` (out-of-phase channels) and the matcher's reservation
+       assertions
+   * - O2
+     - Slot (0,c) is granted every 48 cycles and the oldest group Y is
+       offered again every 3 cycles. In the cycle after the slot empties a
+       younger group of another bank is offered first and stored, and
+       48 is a multiple of 3, so Y is refused for ever.
+     - high
+     - A refusal records the group's number in the slot. Until that group
+       is stored or granted, the slot takes no other group.
+     - ``order`` (repeated refusal) and the matcher's record assertions
+   * - O3
+     - With every mask 0, all ports stream to channel 0, each slice fills
+       its 512 descriptors, and a request waits about 4,000 cycles, far
+       beyond the stated age limit plus 600.
+     - medium
+     - *Interface* states two bounds: age limit plus 600 cycles when no
+       channel is offered more than 75% of its cycles, and age limit plus
+       4,500 at any load, derived from the store size and round-robin
+       service.
+     - the scoreboard's latency check in every run, with the bound that
+       the run's load calls for
+   * - O4
+     - In the off state, with ``pwr_off_req`` and ``pwr_sw_good`` both 1, a
+       ``clk_reg`` reset moves both port registers on one edge. Their two
+       synchronizers can resolve a cycle apart, so the sequencer sees the
+       power-up condition for one cycle and opens the clamps while the
+       board removes VDD_SW.
+     - medium
+     - The sequencer acts on a power level only after 4 stable cycles.
+     - ``reg_reset`` (reset while off)
+   * - O5
+     - ``rst_mp_n`` falls just after a clock edge. ``l2_ready`` is a
+       synchronously reset register, so it stays high until the next edge
+       and a transfer completes in a cycle in which reset is asserted.
+       ``ch_valid``, ``reg_ack`` and ``pwr_off_ack`` behave alike.
+     - medium
+     - The asynchronously asserted synchronizer output gates the clamps,
+       ``ch_valid``, ``reg_ack``, ``reg_rdata`` and ``pwr_off_ack``.
+     - ``mp_reset`` and ``reg_reset`` (reset pin falling mid-cycle)
+   * - O6
+     - Nothing bounds the number of released groups a slice holds, or says
+       what a release does when the store is full.
+     - medium
+     - Released groups keep their group-table entry until granted, so a
+       bank holds at most ``OPEN_ROWS`` groups in any state, and a request
+       for a full bank waits in the skid buffer. Stated in *Interface*.
+     - ``random`` and ``five_rows``
+   * - O7
+     - *Interface* gave three open rows while the plan still gave four, so
+       a bench written from one mispredicts batches.
+     - low
+     - ``OPEN_ROWS`` is 3 after the first synthesis, and both documents
+       say so.
+     - ``five_rows``
+   * - O8
+     - One channel withholds credits. Every bank whose oldest released
+       group hashes to it is refused for the whole stall, and with one
+       offer per bank all 16 banks are blocked after about 128 groups, so
+       the slice stops serving the other seven channels.
+     - low
+     - Order is kept per row, not per bank: a group is offered once every
+       older group of its row is granted, so one bank can have groups
+       waiting for several channels.
+     - ``limits`` (one channel's credits frozen)
+   * - O9
+     - Slice 7's L2 pins must lie west of the keep-out, and at the
+       estimated slice width only 6 um of its north edge is clear.
+     - low
+     - Slice 7's L2 pins are confined to the west 8 um of its north edge,
+       and the die rule leaves that span clear.
+     - the floorplan check (pin sides and keep-out)
