@@ -16,6 +16,7 @@ module morlaix_channel_model (
   int  slow_pct[8] = '{default: 0};
   int  stall_pct = 0;
   bit  frozen = 1'b0;
+  bit  frozen_channel[8] = '{default: 1'b0};
   int  limit = 32;
   int unsigned random_state = 32'h1234_5678;
 
@@ -92,7 +93,7 @@ module morlaix_channel_model (
         // Return one credit when due, unless throttled
         if (stall_left[c] > 0) stall_left[c]--;
         else if (stall_pct > 0 && (next_random() % 1000) < stall_pct) stall_left[c] = 10 + next_random() % 60;
-        give = due[c].size() > 0 && due[c][0] <= cycle && !frozen && stall_left[c] == 0 &&
+        give = due[c].size() > 0 && due[c][0] <= cycle && !frozen && !frozen_channel[c] && stall_left[c] == 0 &&
                (throttle_pct == 0 || (next_random() % 100) >= throttle_pct) &&
                (slow_pct[c] == 0 || (next_random() % 100) >= slow_pct[c]);
         if (give) begin

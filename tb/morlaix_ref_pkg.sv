@@ -21,8 +21,14 @@ package morlaix_ref_pkg;
   localparam int STATUS_POWERED      = 25;
   localparam int STATUS_CONFIGURED   = 26;
 
-  // Stated slack on top of the age limit
-  localparam int AGE_SLACK = 600;
+  // Latency bounds on top of the age limit, and the load that selects them
+  localparam int AGE_SLACK_LIGHT = 600;
+  localparam int AGE_SLACK_ANY = 4500;
+  localparam int LOAD_WINDOW = 1000;
+  localparam int LIGHT_LOAD_PCT = 75;
+
+  // Stored batch granted within this many cycles, with prompt credits
+  localparam int STORED_GRANT_LIMIT = 433;
 
   typedef struct packed {
     logic [31:0] ctrl;

@@ -9,6 +9,7 @@ module morlaix_scoreboard
   input logic         rst_mp_n,
   input longint       cycle,
   input logic [7:0]   l2_ready,
+  input logic [7:0]   l2_valid,
   input logic [7:0]   ch_valid,
   input logic [511:0] ch_desc
 );
@@ -56,6 +57,24 @@ module morlaix_scoreboard
   int     max_latency_port[8] = '{default: 0};
   int     max_segment = 0;
 
+  // One request whose wait a test follows
+  logic [39:0] watch_line = '1;
+  int          watch_latency = -1;
+
+  // Offered load per channel over a sliding window
+  int     offered_now[8] = '{default: 0};
+  int     offered_sum[8] = '{default: 0};
+  int     offered_ring[8][LOAD_WINDOW];
+  int     offered_index = 0;
+  int     peak_offered = 0;
+  int     peak_channel = 0;
+
+  // Waits past the light-load bound, judged at the end of the run
+  int     light_excess = 0;
+  int     light_worst = 0;
+  longint light_first_cycle = -1;
+  string  light_first = "";
+
   // Throughput window
   bit     window_on = 1'b0;
   longint window_cycles = 0;
@@ -68,11 +87,20 @@ module morlaix_scoreboard
   int          segment_length[8] = '{default: 0};
   int          reset_cycles = 0;
   bit          was_in_reset = 1'b0;
+  bit          started = 1'b0;
+
+  // A pin that falls exactly at an edge is judged from the next edge on
+  realtime     reset_fell = 0.0;
 
   task automatic fail(string message);
     errors++;
     if (errors <= 40) $display("error: cycle %0d: %s", cycle, message);
   endtask
+
+  initial begin
+    for (int c = 0; c < 8; c++)
+      for (int i = 0; i < LOAD_WINDOW; i++) offered_ring[c][i] = 0;
+  end
 
   function automatic int outstanding();
     return pending.num();
@@ -106,6 +134,44 @@ module morlaix_scoreboard
     accepted_total++;
     accepted_port[port]++;
     if (window_on) window_accepts++;
+  endtask
+
+  // Count a cycle in which the L2 presents a request for a channel.
+  // Cycles with the bound suspended do not count, because the channels then
+  // withhold credits and no bound applies.
+  task automatic offer(logic [63:0] desc);
+    if (bound_enable) offered_now[channel_of(key_of(desc), masks)]++;
+  endtask
+
+  task automatic advance_load();
+    for (int c = 0; c < 8; c++) begin
+      offered_sum[c] += offered_now[c] - offered_ring[c][offered_index];
+      offered_ring[c][offered_index] = offered_now[c];
+      offered_now[c] = 0;
+      if (offered_sum[c] > peak_offered) begin
+        peak_offered = offered_sum[c];
+        peak_channel = c;
+      end
+    end
+    offered_index = (offered_index + 1) % LOAD_WINDOW;
+  endtask
+
+  function automatic bit light_load();
+    return peak_offered * 100 <= LIGHT_LOAD_PCT * LOAD_WINDOW;
+  endfunction
+
+  // Apply the light-load bound once the run's peak load is known
+  task automatic judge_latency();
+    $display("test: peak offered load %0.1f%% on channel %0d, bound age limit + %0d cycles",
+             100.0 * real'(peak_offered) / real'(LOAD_WINDOW), peak_channel,
+             light_load() ? AGE_SLACK_LIGHT : AGE_SLACK_ANY);
+    if (light_excess == 0) return;
+    if (light_load())
+      fail($sformatf("%0d requests waited longer than the light-load bound, longest %0d cycles, first in cycle %0d: %s",
+                     light_excess, light_worst, light_first_cycle, light_first));
+    else
+      $display("test: %0d requests waited past age limit + %0d (longest %0d cycles), allowed at this load",
+               light_excess, AGE_SLACK_LIGHT, light_worst);
   endtask
 
   // Suspend the latency bound, for throttled channels
@@ -201,10 +267,22 @@ module morlaix_scoreboard
     latency = int'(cycle - entry.accepted);
     if (latency > max_latency) max_latency = latency;
     if (latency > max_latency_port[desc[58:56]]) max_latency_port[desc[58:56]] = latency;
-    if (bound_enable && entry.bound_epoch == bound_epoch && latency > age_ceiling_cycles + AGE_SLACK)
-      fail($sformatf("channel %0d: tag %0d waited %0d cycles, bound %0d", channel, desc[58:40], latency,
-                     age_ceiling_cycles + AGE_SLACK));
+    if (bound_enable && entry.bound_epoch == bound_epoch) begin
+      if (latency > age_ceiling_cycles + AGE_SLACK_ANY) begin
+        fail($sformatf("channel %0d: tag %0d waited %0d cycles, bound %0d at any load", channel, desc[58:40],
+                       latency, age_ceiling_cycles + AGE_SLACK_ANY));
+      end else if (latency > age_ceiling_cycles + AGE_SLACK_LIGHT) begin
+        if (light_excess == 0) begin
+          light_first_cycle = cycle;
+          light_first = $sformatf("channel %0d, tag %0d, %0d cycles against %0d", channel, desc[58:40], latency,
+                                  age_ceiling_cycles + AGE_SLACK_LIGHT);
+        end
+        light_excess++;
+        if (latency > light_worst) light_worst = latency;
+      end
+    end
 
+    if (desc[39:0] == watch_line) watch_latency = latency;
     pending.delete(id);
     delivered_total++;
     delivered_channel[channel]++;
@@ -216,9 +294,13 @@ module morlaix_scoreboard
     logic [63:0] desc;
     logic [2:0] port;
 
+    advance_load();
     if (!rst_mp_n) begin
       reset_cycles++;
-      if (reset_cycles >= 3) begin
+
+      // Outputs fall with the pin, except in the power-on reset, where the
+      // synchronizer may start from any state until its first edge
+      if ((started && $realtime > reset_fell) || reset_cycles >= 3) begin
         if (l2_ready != 8'h0) fail($sformatf("l2_ready %02h during clk_mp reset", l2_ready));
         if (ch_valid != 8'h0) fail($sformatf("ch_valid %02h during clk_mp reset", ch_valid));
       end
@@ -237,6 +319,7 @@ module morlaix_scoreboard
       if (was_in_reset) begin
         closed_until = cycle + 18;
         was_in_reset = 1'b0;
+        started = 1'b1;
       end
       reset_cycles = 0;
 
@@ -275,6 +358,17 @@ module morlaix_scoreboard
         window_cycles++;
         window_beats += $countones(ch_valid);
       end
+    end
+  end
+
+  // A transfer needs the rising edge, so with the reset pin low at an edge
+  // neither ready nor valid may be high there
+  always @(posedge clk_mp) begin
+    if (started && !rst_mp_n && $realtime > reset_fell) begin
+      if ((l2_ready & l2_valid) != 8'h0)
+        fail($sformatf("l2 transfer on ports %02h at an edge with rst_mp_n low", l2_ready & l2_valid));
+      if (l2_ready != 8'h0) fail($sformatf("l2_ready %02h at an edge with rst_mp_n low", l2_ready));
+      if (ch_valid != 8'h0) fail($sformatf("ch_valid %02h at an edge with rst_mp_n low", ch_valid));
     end
   end
 

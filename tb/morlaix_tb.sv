@@ -72,6 +72,7 @@ module morlaix_tb;
     .rst_mp_n (rst_mp_n),
     .cycle    (cycle),
     .l2_ready (l2_ready),
+    .l2_valid (l2_valid),
     .ch_valid (ch_valid),
     .ch_desc  (ch_desc)
   );
@@ -224,6 +225,7 @@ module morlaix_tb;
 
       if (presenting[p]) begin
         valid_next[p] = 1'b1;
+        sb.offer(presented[p]);
         desc_next[64*p +: 64] = presented[p];
         if (l2_ready[p] === 1'b1 && rst_mp_n) begin
           sb.accept(p, presented[p]);
@@ -302,6 +304,9 @@ module morlaix_tb;
   logic   req_at_edge = 1'b0;
 
   always @(posedge clk_reg) req_at_edge <= reg_req;
+
+  // A pin that falls exactly at an edge is judged from the next edge on
+  realtime reg_reset_fell = 0.0;
 
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -443,7 +448,7 @@ module morlaix_tb;
   always @(negedge clk_reg) begin
     if (!rst_reg_n) begin
       reg_reset_cycles++;
-      if (reg_reset_cycles >= 3) begin
+      if ((reg_checks_on && $realtime > reg_reset_fell) || reg_reset_cycles >= 3) begin
         if (reg_ack !== 1'b0) fail("reg_ack during clk_reg reset");
         if (pwr_off_ack !== 1'b0) fail("pwr_off_ack during clk_reg reset");
       end
@@ -461,6 +466,15 @@ module morlaix_tb;
       end
       previous_ack = reg_ack;
       previous_pwr_ack = pwr_off_ack;
+    end
+  end
+
+  // No register access may end at an edge with rst_reg_n low
+  always @(posedge clk_reg) begin
+    if (reg_checks_on && !rst_reg_n && $realtime > reg_reset_fell) begin
+      if (reg_ack !== 1'b0) fail("reg_ack at a clk_reg edge with rst_reg_n low");
+      if (reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h at a clk_reg edge with rst_reg_n low", reg_rdata));
+      if (pwr_off_ack !== 1'b0) fail("pwr_off_ack at a clk_reg edge with rst_reg_n low");
     end
   end
 
@@ -493,6 +507,7 @@ module morlaix_tb;
   task automatic reset_mp(int cycles);
     #(period_mp * real'(random_below(90) + 5) / 100.0);
     $display("test: clk_mp reset at cycle %0d", cycle);
+    sb.reset_fell = $realtime;
     rst_mp_n = 1'b0;
     wait_cycles(cycles);
     #(period_mp * real'(random_below(90) + 5) / 100.0);
@@ -500,10 +515,62 @@ module morlaix_tb;
     channels.limit = regs.credit;
   endtask
 
+  // Assert rst_mp_n inside a cycle in which a port takes a request, a
+  // channel carries a batch and a register access is pending
+  task automatic reset_mp_in_transfer(int cycles);
+    int waited = 0;
+    real offset;
+    forever begin
+      @(posedge clk_mp);
+      #(period_mp * 0.05);
+      if ((l2_ready & l2_valid) != 8'h0 && ch_valid != 8'h0 && reg_req === 1'b1) break;
+      waited++;
+      if (waited > 3000) begin
+        fail("no cycle with a transfer, a batch and a register access before the clk_mp reset");
+        break;
+      end
+    end
+    offset = period_mp * real'(random_below(80) + 5) / 100.0;
+    #(offset);
+    $display("test: clk_mp reset %0.3f ns after edge %0d, ports %02h taking, channels %02h busy", offset + period_mp * 0.05,
+             cycle, l2_ready & l2_valid, ch_valid);
+    sb.reset_fell = $realtime;
+    rst_mp_n = 1'b0;
+    wait_cycles(cycles);
+    #(period_mp * real'(random_below(90) + 5) / 100.0);
+    rst_mp_n = 1'b1;
+    channels.limit = regs.credit;
+  endtask
+
+  // Assert rst_reg_n inside the cycle of a reg_ack, while traffic flows
+  task automatic reset_reg_at_ack(int cycles);
+    logic [31:0] data;
+    real offset;
+    fork
+      read_register(REG_AGE, data);
+      begin
+        @(posedge reg_ack);
+        offset = period_reg * real'(random_below(30) + 5) / 100.0;
+        #(offset);
+        $display("test: clk_reg reset %0.2f ns into the reg_ack cycle, ports %02h ready, channels %02h busy",
+                 offset, l2_ready, ch_valid);
+        reg_reset_fell = $realtime;
+        rst_reg_n = 1'b0;
+      end
+    join
+    if (!reg_aborted) fail("read completed although rst_reg_n fell in its reg_ack cycle");
+    repeat (cycles) @(negedge clk_reg);
+    @(posedge clk_reg);
+    #(period_reg * real'(random_below(35) + 5) / 100.0);
+    rst_reg_n = 1'b1;
+    reg_reset_recent = 1'b1;
+  endtask
+
   task automatic reset_reg(int cycles);
     @(posedge clk_reg);
     #(period_reg * real'(random_below(80) + 10) / 100.0);
     $display("test: clk_reg reset at cycle %0d", cycle);
+    reg_reset_fell = $realtime;
     rst_reg_n = 1'b0;
     repeat (cycles) @(negedge clk_reg);
 
@@ -514,11 +581,19 @@ module morlaix_tb;
     reg_reset_recent = 1'b1;
   endtask
 
-  task automatic power_down(string what);
-    int waited = 0;
+  task automatic request_power_down(string what);
     $display("test: power-down (%s) at cycle %0d", what, cycle);
     @(negedge clk_reg);
     pwr_off_req = 1'b1;
+  endtask
+
+  task automatic power_down(string what);
+    request_power_down(what);
+    await_power_off(what);
+  endtask
+
+  task automatic await_power_off(string what);
+    int waited = 0;
 
     // Allow the power request to cross before the ports must close
     repeat (8) @(negedge clk_reg);
@@ -671,6 +746,95 @@ module morlaix_tb;
     check_all_registers();
   endtask
 
+  // Masks that take the channel from key bits 34:32 (line address 38:36)
+  function automatic masks_t high_masks();
+    masks_t m;
+    for (int k = 0; k < 3; k++) m[k] = 36'h1 << (32 + k);
+    return m;
+  endfunction
+
+  function automatic logic [39:0] line_for(int channel, int row, int bank, int line);
+    return {1'b0, 3'(channel), 28'(row), 4'(bank), 4'(line)};
+  endfunction
+
+  task automatic start_stream(int port, logic [39:0] base);
+    stream_base[port] = base;
+    stream_count[port] = 0;
+    port_mode[port] = MODE_STREAM;
+    valid_pct[port] = 100;
+    drop_pct[port] = 0;
+    traffic_on = 1'b1;
+  endtask
+
+  // Send one request and wait until the port takes it
+  task automatic send_one(int port, logic [39:0] line, string what);
+    longint taken_before = sb.accepted_port[port];
+    int waited = 0;
+    port_queue[port].push_back({1'b1, 4'hF, 19'd0, line});
+    port_mode[port] = MODE_QUEUE;
+    valid_pct[port] = 100;
+    drop_pct[port] = 0;
+    traffic_on = 1'b1;
+    while (sb.accepted_port[port] == taken_before) begin
+      @(negedge clk_mp);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("%s: port %0d never took the request", what, port));
+        return;
+      end
+    end
+  endtask
+
+  // Power down from idle with one write taken in the last cycle before the
+  // ports close. The first power-down finds the delay from the request to
+  // the ports closing; the following ones aim the write at the cycle before.
+  // The crossing can move the closing by a cycle, so the aim is varied and
+  // the case is repeated until it hits twice.
+  task automatic power_down_race(int port);
+    int delay = -1;
+    int hits = 0;
+    int aim;
+    int offsets[8] = '{0, -1, 1, 0, -1, 1, 0, 0};
+    longint start;
+    bit ready_at_aim;
+    bit ready_after;
+
+    $display("test: power-down from idle with a write on port %0d as draining starts", port);
+    stop_traffic();
+    wait_delivered(2000, "before the drain race");
+    for (int p = 0; p < 8; p++) port_mode[p] = MODE_QUEUE;
+    traffic_on = 1'b1;
+    for (int attempt = 0; attempt < 9 && hits < 2; attempt++) begin
+      wait_delivered(2000, "before the drain race");
+      wait_cycles(20);
+      request_power_down($sformatf("race %0d", attempt));
+      start = cycle;
+      if (delay < 0) begin
+        while (l2_ready[port] === 1'b1 && cycle < start + 300) @(negedge clk_mp);
+        delay = int'(cycle - start);
+        $display("test: ports close %0d cycles after the power request", delay);
+      end else begin
+        aim = int'(start) + delay - 1 + offsets[attempt - 1];
+        while (cycle < aim - 1) @(negedge clk_mp);
+        @(posedge clk_mp);
+        port_queue[port].push_back({1'b1, 4'h5, 19'd0, 40'h00_00B0_0000 + 40'(attempt * 4096 + port * 16)});
+        @(negedge clk_mp);
+        ready_at_aim = l2_ready[port];
+        @(negedge clk_mp);
+        ready_after = l2_ready[port];
+        if (ready_at_aim && !ready_after) hits++;
+      end
+      await_power_off($sformatf("race %0d", attempt));
+      wait_cycles(40);
+      power_up($sformatf("race %0d", attempt));
+      wait_ready(8'hFF, 400, "after the drain race");
+    end
+    $display("test: write taken as draining started in %0d power-downs", hits);
+    if (hits == 0) fail($sformatf("port %0d: no write met the start of draining", port));
+    wait_delivered(2000, "after the drain race");
+    stop_traffic();
+  endtask
+
   // Tests
 
   task automatic start_streams();
@@ -681,7 +845,9 @@ module morlaix_tb;
     set_traffic(MODE_STREAM, 100);
   endtask
 
-  // Every port streams sequential writes at full rate
+  // Every port streams sequential writes at full rate. Each port offers a
+  // request in every cycle and its groups spread over all channels, so the
+  // channels are offered about 100% and the any-load bound applies.
   task automatic test_workload();
     real throughput;
     channels.latency = 3;
@@ -697,7 +863,9 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Random mixed traffic with credit back-pressure
+  // Random mixed traffic with credit back-pressure. Eight ports at 70 to 90%
+  // share a few rows, so the few channels they hash to are offered far
+  // beyond their rate.
   task automatic test_random();
     pool_row_base = 32'h0003_0000 + 32'(random_below(4096));
     pool_rows = 3 + seed % 5;
@@ -728,6 +896,70 @@ module morlaix_tb;
     sb.suspend_bound();
     wait_cycles(600);
     stop_traffic();
+    channels.throttle_pct = 0;
+    frozen_channel_case();
+  endtask
+
+  // Freeze the credits of one channel while port 0 keeps sending to the
+  // others. The stuck groups of the frozen channel hold one of the three
+  // places of two banks and 32 of the 512 request places of slice 0. Every
+  // other row still finds a place and every other channel has credits, so
+  // the interface specification lets port 0 run near its full rate, as in
+  // the workload run. The floor of 50% leaves room for stream overhead.
+  task automatic frozen_channel_case();
+    localparam int FROZEN = 3;
+    int others[7] = '{0, 1, 2, 4, 5, 6, 7};
+    longint accepted_before;
+    longint delivered_before[8];
+    longint other_delivered;
+    real rate;
+
+    $display("test: channel %0d frozen, port 0 sends to the other channels", FROZEN);
+    wait_delivered(3000, "before the frozen channel");
+    write_register(REG_BATCH, 32'd16);
+    write_register(REG_AGE, 32'h0040_0100);
+    write_masks(high_masks());
+    channels.latency = 3;
+    while (channels.total_held() != 0) @(negedge clk_mp);
+    sb.suspend_bound();
+    channels.frozen_channel[FROZEN] = 1'b1;
+
+    // Spend the credits of the frozen channel from port 7
+    for (int i = 0; i < channels.limit + 16; i++)
+      port_queue[7].push_back({1'b1, 4'hF, 19'd0, line_for(FROZEN, 16'h7700 + i / 16, 0, i % 16)});
+    port_mode[7] = MODE_QUEUE;
+    valid_pct[7] = 100;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+
+    // Two full groups of port 0 get stuck, in banks 2 and 9
+    for (int i = 0; i < 16; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, line_for(FROZEN, 16'h0100, 2, i)});
+    for (int i = 0; i < 16; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, line_for(FROZEN, 16'h0101, 9, i)});
+
+    // Then rows of all 16 banks, each row on one of the other channels
+    for (int n = 0; n < 2400; n++)
+      port_queue[0].push_back({1'b1, 4'hF, 19'd0, line_for(others[(n / 256) % 7], 16'h0200 + n / 256, (n / 16) % 16, n % 16)});
+    port_mode[0] = MODE_QUEUE;
+    valid_pct[0] = 100;
+    wait_cycles(200);
+
+    accepted_before = sb.accepted_port[0];
+    for (int c = 0; c < 8; c++) delivered_before[c] = sb.delivered_channel[c];
+    wait_cycles(1600);
+    rate = 100.0 * real'(sb.accepted_port[0] - accepted_before) / 1600.0;
+    other_delivered = 0;
+    for (int c = 0; c < 8; c++)
+      if (c != FROZEN) other_delivered += sb.delivered_channel[c] - delivered_before[c];
+    $display("FIGURE frozen_channel_flow_pct %0.1f", rate);
+    $display("test: %0d requests reached the other channels in 1600 cycles", other_delivered);
+    if (rate < 50.0) fail($sformatf("port 0 took %0.1f%% of cycles with channel %0d frozen, below 50%%", rate, FROZEN));
+
+    stop_traffic();
+    port_queue[0].delete();
+    channels.frozen_channel[FROZEN] = 1'b0;
+    wait_delivered(4000, "after the frozen channel");
+    sb.resume_bound();
+    write_masks(masks_of(reset_regs()));
   endtask
 
   // Same-line order and several groups of one row
@@ -738,6 +970,8 @@ module morlaix_tb;
     end
   endtask
 
+  // Port 0 offers 80% and ports 2 to 7 offer 40% on five lines, which hash
+  // to at most five channels, so the load is high.
   task automatic test_order();
     logic [39:0] lines[5];
     logic [39:0] row_line;
@@ -770,9 +1004,46 @@ module morlaix_tb;
     wait_delivered(4000, "order");
     $display("test: largest run of one key on a channel: %0d", sb.max_segment);
     stop_traffic();
+    refusal_case();
   endtask
 
-  // Groups that only age can release
+  // Slice 0 holds one old single-request group and a stream of younger full
+  // groups, all for one channel, while ports 1 and 2 stream to that channel
+  // too. The slot of slice 0 on the channel is then full most of the time
+  // and the old group is refused again and again. It must still leave within
+  // the latency bound. The channel is offered three times its rate, so the
+  // bound is the one for any load, and the streams run longer than it.
+  task automatic refusal_case();
+    localparam int CHANNEL = 6;
+    logic [39:0] old_line;
+    int bound;
+
+    $display("test: repeated refusal of an old group");
+    write_register(REG_BATCH, 32'd16);
+    write_register(REG_AGE, 32'h0040_0100);
+    write_masks(high_masks());
+    channels.latency = 1;
+
+    old_line = line_for(CHANNEL, 16'h0AA0, 13, 5);
+    sb.watch_line = old_line;
+    sb.watch_latency = -1;
+    send_one(0, old_line, "refusal");
+    start_stream(0, line_for(CHANNEL, 16'h1000, 0, 0));
+    start_stream(1, line_for(CHANNEL, 16'h2000, 0, 0));
+    start_stream(2, line_for(CHANNEL, 16'h3000, 0, 0));
+    wait_cycles(age_ceiling(regs) + AGE_SLACK_ANY + 200);
+    stop_traffic();
+    wait_delivered(8000, "refusal");
+
+    bound = age_ceiling(regs) + AGE_SLACK_ANY;
+    $display("test: old group waited %0d cycles, bound %0d", sb.watch_latency, bound);
+    if (sb.watch_latency < 0 || sb.watch_latency > bound)
+      fail($sformatf("old group refused past the bound: waited %0d cycles, bound %0d", sb.watch_latency, bound));
+    write_masks(masks_of(reset_regs()));
+  endtask
+
+  // Groups that only age can release. Each port sends one request every 20
+  // to 60 cycles, a light load.
   task automatic test_age();
     logic [39:0] line;
     longint write_cycle;
@@ -814,9 +1085,13 @@ module morlaix_tb;
     wait_delivered(200, "AGE lowered");
     $display("test: old groups out %0d cycles after the write began", cycle - write_cycle);
     stop_traffic();
+
+    // A write taken as draining starts, on the port named by the seed
+    power_down_race(seed % 8);
   endtask
 
-  // clk_mp reset alone in mid-traffic
+  // clk_mp reset alone in mid-traffic. Eight ports offer 70 to 100% on 18
+  // rows, a high load.
   task automatic test_mp_reset();
     longint release_cycle = 0;
 
@@ -827,14 +1102,16 @@ module morlaix_tb;
     set_traffic(MODE_RANDOM, 80);
     wait_cycles(800);
 
-    // A configuration write during the reset waits for its end
+    // A configuration write during the reset waits for its end. The pin
+    // falls inside a cycle with that write pending, so the outputs must fall
+    // before the next edge.
     fork
       begin
-        reset_mp(40);
+        wait (reg_req === 1'b1);
+        reset_mp_in_transfer(40);
         release_cycle = cycle;
       end
       begin
-        wait_cycles(2);
         write_register(REG_AGE, 32'h0030_0080);
         if (release_cycle == 0) fail("AGE write acknowledged while clk_mp was in reset");
       end
@@ -853,7 +1130,8 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // clk_reg reset alone in mid-traffic
+  // clk_reg reset alone in mid-traffic. Four full-rate streams and four
+  // random ports on a few rows give a high load.
   task automatic test_reg_reset();
     logic [31:0] data;
 
@@ -864,7 +1142,7 @@ module morlaix_tb;
     pool_rows = 5;
     wait_cycles(500);
 
-    reset_reg(3);
+    reset_reg_at_ack(3);
     check_register(REG_AGE);
     check_all_registers();
     check_status_on("after clk_reg reset");
@@ -892,7 +1170,8 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Power-down and power-up in mid-stream
+  // Power-down and power-up in mid-stream. Full-rate streams, then one
+  // slice at a time at full rate onto one channel, a high load.
   task automatic test_power();
     logic [31:0] status;
 
@@ -910,11 +1189,19 @@ module morlaix_tb;
     write_mask(8'h0A, 32'h0000_0242, 6);
     write_mask(8'h0B, 32'h0000_0001, 6);
 
-    // The power state survives a clk_reg reset
-    reset_reg(3);
-    check_register(8'h0B);
-    repeat (6) @(negedge clk_reg);
-    if (pwr_off_ack !== 1'b1) fail("pwr_off_ack not restored after clk_reg reset while off");
+    // The power state survives clk_reg resets with pwr_off_req and
+    // pwr_sw_good both high. Both port registers fall and rise together,
+    // which must not start a power-up.
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      reset_reg(2 + pulse);
+      check_register(8'h0B);
+      repeat (6) @(negedge clk_reg);
+      if (pwr_off_ack !== 1'b1) fail("pwr_off_ack not restored after clk_reg reset while off");
+      read_status(status);
+      if (status[STATUS_POWERED] !== 1'b0) fail($sformatf("STATUS %08h: powered after clk_reg reset while off", status));
+      repeat (10) @(negedge clk_reg);
+      if (pwr_off_ack !== 1'b1) fail("pwr_off_ack fell after clk_reg reset while off");
+    end
 
     // The board removes VDD_SW and brings it back
     @(negedge clk_reg);
@@ -942,6 +1229,9 @@ module morlaix_tb;
       sb.resume_bound();
     end
 
+    // A write taken as draining starts, on the port named by the seed
+    power_down_race(seed % 8);
+
     // Power-down from idle, with writes arriving as draining starts
     $display("test: power-down from idle");
     stop_traffic();
@@ -960,7 +1250,8 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Mask changes under traffic
+  // Mask changes under traffic. Eight ports at 70% on three lines of a few
+  // rows give a high load.
   task automatic test_masks();
     masks_t next;
 
@@ -989,7 +1280,8 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Memory BIST from the register port, between bursts of traffic
+  // Memory BIST from the register port, between bursts of traffic. Eight
+  // ports at 80% on a few rows give a high load.
   task automatic test_bist();
     logic [31:0] status;
 
@@ -1018,7 +1310,8 @@ module morlaix_tb;
   // The fifth row releases the oldest group, and the request then waits in
   // the skid buffer with the port closed until a row is free a few cycles
   // later, so each request costs a handful of cycles. At least one request
-  // in ten cycles is expected on every port.
+  // in ten cycles is expected on every port. Every port offers a request in
+  // every cycle, so the load counts as high although the ports slow down.
   task automatic test_five_rows();
     real rate;
     for (int p = 0; p < 8; p++) begin
@@ -1036,7 +1329,9 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Masks that give each batch of a stream an unrelated channel.
+  // Masks that give each batch of a stream an unrelated channel. Every port
+  // offers a request in every cycle, so the channels are offered about 100%
+  // and the any-load bound applies.
   // Collisions between slices cost throughput, so only a floor of 40% is
   // checked to catch a stalled arbiter.
   task automatic test_random_hash();
@@ -1057,9 +1352,60 @@ module morlaix_tb;
     $display("test: accepted %0.1f%% of port-cycles", sb.window_accept_pct(8));
     if (throughput < 40.0) fail($sformatf("random-channel throughput %0.1f%% below 40%%", throughput));
     stop_traffic();
+    starve_case();
   endtask
 
-  // Register refusals, then full batches on 16 credits
+  // Port 0 sends one request for channel 2, then streams full groups to
+  // channel 5, while port 1 streams full groups to channel 2 eight cycles
+  // later. Slice 0 and channel 2 then free at different times, and the
+  // single request waits in the top until its channel reserves slice 0.
+  // With credits back in the cycle after each request, a stored batch is
+  // granted within STORED_GRANT_LIMIT cycles, which adds to the age limit,
+  // 2 cycles from release to offer and 5 from grant to the channel. Both
+  // channels are offered every cycle, so only the any-load bound applies
+  // to the stream requests.
+  task automatic starve_case();
+    localparam int WAITING = 2;
+    localparam int STREAMED = 5;
+    logic [39:0] single_line;
+    int bound;
+    int busy_waiting = 0;
+    int busy_streamed = 0;
+
+    $display("test: one batch behind two channels that keep its slice busy");
+    wait_delivered(3000, "before the starvation case");
+    write_masks(high_masks());
+    channels.latency = 1;
+
+    single_line = line_for(WAITING, 16'h0C3C, 7, 3);
+    sb.watch_line = single_line;
+    sb.watch_latency = -1;
+    send_one(0, single_line, "starvation");
+    start_stream(0, line_for(STREAMED, 16'h4000, 0, 0));
+    wait_cycles(8);
+    start_stream(1, line_for(WAITING, 16'h5000, 0, 0));
+    for (int i = 0; i < 1500; i++) begin
+      @(negedge clk_mp);
+      busy_waiting += ch_valid[WAITING];
+      busy_streamed += ch_valid[STREAMED];
+    end
+    stop_traffic();
+    wait_delivered(3000, "starvation");
+
+    bound = age_ceiling(regs) + 2 + STORED_GRANT_LIMIT + 5;
+    $display("test: channels %0d and %0d busy %0.1f%% and %0.1f%% of 1500 cycles", WAITING, STREAMED,
+             100.0 * busy_waiting / 1500.0, 100.0 * busy_streamed / 1500.0);
+    $display("test: single request waited %0d cycles, bound %0d", sb.watch_latency, bound);
+    if (busy_waiting < 1200 || busy_streamed < 1200)
+      fail("starvation case: the streams did not keep both channels busy");
+    if (sb.watch_latency < 0 || sb.watch_latency > bound)
+      fail($sformatf("single request starved: waited %0d cycles, bound %0d", sb.watch_latency, bound));
+    write_masks(masks_of(reset_regs()));
+  endtask
+
+  // Register refusals, then full batches on 16 credits. Each port sends 64
+  // requests to a bank of its own, and the eight keys spread over the
+  // channels, so the load stays just under 75%.
   task automatic test_limits();
     logic [31:0] data;
     logic [7:0] unlisted[7] = '{8'h05, 8'h07, 8'h0E, 8'h11, 8'h3F, 8'h80, 8'hFF};
@@ -1173,6 +1519,7 @@ module morlaix_tb;
     endcase
 
     finish_run();
+    sb.judge_latency();
 
     $display("summary: %0d accepted, %0d delivered, %0d discarded by reset, longest wait %0d cycles, %0d cycles",
              sb.accepted_total, sb.delivered_total, sb.discarded_total, sb.max_latency, cycle);
