@@ -93,9 +93,9 @@ module morlaix (
   // Power
   wire         off_request;
   wire         switch_good;
-  wire         slice_rst_n;
-  wire         clamp_n;
-  wire         clamp_open;
+  wire [7:0]   slice_rst_n;
+  wire [7:0]   clamp_n;
+  wire [7:0]   clamp_open;
   wire         power_drain;
   wire         off_ack_state;
   wire         powered;
@@ -118,13 +118,14 @@ module morlaix (
 
   // Close the clamps with the reset, and keep them open in scan test
   // The reset term comes from the synchronizer, which asserts asynchronously,
-  // so l2_ready and every slice output fall in the cycle the pin falls.
-  assign clamp_open = (clamp_n & rst_mp_sync_n) | scan_mode;
+  // so l2_ready and every slice output fall in the cycle the pin falls. Each
+  // slice takes its own enable register from the power sequencer.
+  assign clamp_open = (clamp_n & {8{rst_mp_sync_n}}) | {8{scan_mode}};
 
   // Slice 0
   morlaix_slice u_slice0 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[0]),
     .l2_valid(l2_valid[0]),
     .l2_desc(l2_desc[63:0]),
     .l2_ready(slice_l2_ready[0]),
@@ -153,12 +154,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp0 (
     .data(slice_l2_ready[0]),
-    .enable(clamp_open),
+    .enable(clamp_open[0]),
     .clamped(l2_ready[0])
   );
 
   top_clamp_bank u_clamp0 (
-    .enable(clamp_open),
+    .enable(clamp_open[0]),
     .bat_req(slice_bat_req[0]),
     .bat_id(slice_bat_id[6:0]),
     .bat_key(slice_bat_key[35:0]),
@@ -190,7 +191,7 @@ module morlaix (
   // Slice 1
   morlaix_slice u_slice1 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[1]),
     .l2_valid(l2_valid[1]),
     .l2_desc(l2_desc[127:64]),
     .l2_ready(slice_l2_ready[1]),
@@ -219,12 +220,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp1 (
     .data(slice_l2_ready[1]),
-    .enable(clamp_open),
+    .enable(clamp_open[1]),
     .clamped(l2_ready[1])
   );
 
   top_clamp_bank u_clamp1 (
-    .enable(clamp_open),
+    .enable(clamp_open[1]),
     .bat_req(slice_bat_req[1]),
     .bat_id(slice_bat_id[13:7]),
     .bat_key(slice_bat_key[71:36]),
@@ -256,7 +257,7 @@ module morlaix (
   // Slice 2
   morlaix_slice u_slice2 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[2]),
     .l2_valid(l2_valid[2]),
     .l2_desc(l2_desc[191:128]),
     .l2_ready(slice_l2_ready[2]),
@@ -285,12 +286,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp2 (
     .data(slice_l2_ready[2]),
-    .enable(clamp_open),
+    .enable(clamp_open[2]),
     .clamped(l2_ready[2])
   );
 
   top_clamp_bank u_clamp2 (
-    .enable(clamp_open),
+    .enable(clamp_open[2]),
     .bat_req(slice_bat_req[2]),
     .bat_id(slice_bat_id[20:14]),
     .bat_key(slice_bat_key[107:72]),
@@ -322,7 +323,7 @@ module morlaix (
   // Slice 3
   morlaix_slice u_slice3 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[3]),
     .l2_valid(l2_valid[3]),
     .l2_desc(l2_desc[255:192]),
     .l2_ready(slice_l2_ready[3]),
@@ -351,12 +352,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp3 (
     .data(slice_l2_ready[3]),
-    .enable(clamp_open),
+    .enable(clamp_open[3]),
     .clamped(l2_ready[3])
   );
 
   top_clamp_bank u_clamp3 (
-    .enable(clamp_open),
+    .enable(clamp_open[3]),
     .bat_req(slice_bat_req[3]),
     .bat_id(slice_bat_id[27:21]),
     .bat_key(slice_bat_key[143:108]),
@@ -388,7 +389,7 @@ module morlaix (
   // Slice 4
   morlaix_slice u_slice4 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[4]),
     .l2_valid(l2_valid[4]),
     .l2_desc(l2_desc[319:256]),
     .l2_ready(slice_l2_ready[4]),
@@ -417,12 +418,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp4 (
     .data(slice_l2_ready[4]),
-    .enable(clamp_open),
+    .enable(clamp_open[4]),
     .clamped(l2_ready[4])
   );
 
   top_clamp_bank u_clamp4 (
-    .enable(clamp_open),
+    .enable(clamp_open[4]),
     .bat_req(slice_bat_req[4]),
     .bat_id(slice_bat_id[34:28]),
     .bat_key(slice_bat_key[179:144]),
@@ -454,7 +455,7 @@ module morlaix (
   // Slice 5
   morlaix_slice u_slice5 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[5]),
     .l2_valid(l2_valid[5]),
     .l2_desc(l2_desc[383:320]),
     .l2_ready(slice_l2_ready[5]),
@@ -483,12 +484,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp5 (
     .data(slice_l2_ready[5]),
-    .enable(clamp_open),
+    .enable(clamp_open[5]),
     .clamped(l2_ready[5])
   );
 
   top_clamp_bank u_clamp5 (
-    .enable(clamp_open),
+    .enable(clamp_open[5]),
     .bat_req(slice_bat_req[5]),
     .bat_id(slice_bat_id[41:35]),
     .bat_key(slice_bat_key[215:180]),
@@ -520,7 +521,7 @@ module morlaix (
   // Slice 6
   morlaix_slice u_slice6 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[6]),
     .l2_valid(l2_valid[6]),
     .l2_desc(l2_desc[447:384]),
     .l2_ready(slice_l2_ready[6]),
@@ -549,12 +550,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp6 (
     .data(slice_l2_ready[6]),
-    .enable(clamp_open),
+    .enable(clamp_open[6]),
     .clamped(l2_ready[6])
   );
 
   top_clamp_bank u_clamp6 (
-    .enable(clamp_open),
+    .enable(clamp_open[6]),
     .bat_req(slice_bat_req[6]),
     .bat_id(slice_bat_id[48:42]),
     .bat_key(slice_bat_key[251:216]),
@@ -586,7 +587,7 @@ module morlaix (
   // Slice 7
   morlaix_slice u_slice7 (
     .clk_mp(clk_mp),
-    .rst_n(slice_rst_n),
+    .rst_n(slice_rst_n[7]),
     .l2_valid(l2_valid[7]),
     .l2_desc(l2_desc[511:448]),
     .l2_ready(slice_l2_ready[7]),
@@ -615,12 +616,12 @@ module morlaix (
 
   cell_clamp u_ready_clamp7 (
     .data(slice_l2_ready[7]),
-    .enable(clamp_open),
+    .enable(clamp_open[7]),
     .clamped(l2_ready[7])
   );
 
   top_clamp_bank u_clamp7 (
-    .enable(clamp_open),
+    .enable(clamp_open[7]),
     .bat_req(slice_bat_req[7]),
     .bat_id(slice_bat_id[55:49]),
     .bat_key(slice_bat_key[287:252]),

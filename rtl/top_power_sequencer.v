@@ -6,8 +6,8 @@ module top_power_sequencer (
   input  wire       switch_good,
   input  wire [7:0] slice_idle,
   input  wire       windows_idle,
-  output reg        slice_rst_n,
-  output reg        clamp_n,
+  output reg  [7:0] slice_rst_n,
+  output reg  [7:0] clamp_n,
   output reg        drain,
   output reg        off_ack,
   output wire       powered,
@@ -77,12 +77,15 @@ module top_power_sequencer (
   assign off_request_stable = off_request_sync & (off_request_count == 2'd3);
 
   // Step through the power states
+  // Every slice has its own reset and clamp-enable register, loaded alike and
+  // placed beside that slice's clamp bank, so neither needs a buffer tree
+  // across the die. Synthesis keeps the equal copies.
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= WAIT_SUPPLY;
       count <= 4'd0;
-      slice_rst_n <= 1'b0;
-      clamp_n <= 1'b0;
+      slice_rst_n <= 8'h00;
+      clamp_n <= 8'h00;
       drain <= 1'b0;
       off_ack <= 1'b1;
     end else begin
@@ -98,11 +101,11 @@ module top_power_sequencer (
           // slice outputs settle at their reset values before reset ends.
           count <= count - 4'd1;
           if (count == 4'd4) begin
-            clamp_n <= 1'b1;
+            clamp_n <= 8'hff;
           end
           if (count == 4'd0) begin
             state <= RUN;
-            slice_rst_n <= 1'b1;
+            slice_rst_n <= 8'hff;
             off_ack <= 1'b0;
           end
         end
@@ -123,12 +126,12 @@ module top_power_sequencer (
         DRAIN_WAIT: begin
           if ((&slice_idle) & windows_idle) begin
             state <= CLAMP;
-            clamp_n <= 1'b0;
+            clamp_n <= 8'h00;
           end
         end
         CLAMP: begin
           state <= ASSERT_RESET;
-          slice_rst_n <= 1'b0;
+          slice_rst_n <= 8'h00;
         end
         default: begin
           state <= OFF;
@@ -139,7 +142,11 @@ module top_power_sequencer (
     end
   end
 
-  assign powered = slice_rst_n & clamp_n;
-  assign slices_in_reset = ~slice_rst_n;
+  // Decode the status from the state
+  // The slices are out of reset and unclamped in RUN and both drain states,
+  // and out of reset in CLAMP too. Decoding keeps the slice copies free of
+  // further loads.
+  assign powered = (state == RUN) | (state == DRAIN_GUARD) | (state == DRAIN_WAIT);
+  assign slices_in_reset = ~(powered | (state == CLAMP));
 
 endmodule
