@@ -1,0 +1,45 @@
+# Project checks beyond sign-off
+
+# The stage of both levels' databases and netlists
+CHECK_STAGE ?= 6_final
+CHECK_ENV = STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Time limit of one Tcl check, in seconds
+CHECK_TIMEOUT ?= 3600
+
+.PHONY: checks check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
+  check-flat-timing check-targets
+
+checks: check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
+  check-flat-timing check-targets
+
+# Power intent, read by the router on each level
+check-upf:
+	CHECK_LEVEL=slice $(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/upf_check.tcl
+	CHECK_LEVEL=top $(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/upf_check.tcl
+
+# Every slice output passes its clamp
+check-clamps:
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(VIEWER) -no_init -no_splash -exit scripts/clamp_check.tcl
+
+# Gate-level simulations of both netlists
+check-power-sim:
+	$(CHECK_ENV) scripts/power_sim
+
+check-bist-sim:
+	$(CHECK_ENV) scripts/bist_sim
+
+check-scan-sim:
+	$(CHECK_ENV) scripts/scan_sim
+
+# Timing of the flattened hierarchy at SS and FF
+check-flat-timing:
+	$(CHECK_ENV) FLAT_TOOL="$(PNR_RUN)" SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/flat_timing
+
+# Channels, clock figures, and the floorplan check of both levels
+check-targets:
+	CHECK_LEVEL=slice CHECK_DEF=$(SLICE)/$(CHECK_STAGE).def \
+	  $(VIEWER) -no_init -no_splash -exit scripts/floorplan_check.tcl
+	CHECK_LEVEL=top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def MACRO_LEFS=$(SLICE_LEF) \
+	  $(VIEWER) -no_init -no_splash -exit scripts/floorplan_check.tcl
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(VIEWER) -no_init -no_splash -exit scripts/targets.tcl

@@ -1,0 +1,49 @@
+# Flat timing of the top with its slices
+
+# Read the settings
+foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_REPORT} {
+  if {![info exists ::env($name)]} {
+    puts "flat timing: FAIL ($name not set)"
+    exit 1
+  }
+}
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set ::env(SIGNOFF_MODE) $mode
+puts "flat timing: $corner $mode"
+
+# Read the cells and both netlists
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design morlaix
+read_sdc constraints/morlaix.sdc
+
+# Read the parasitics of each level
+# Without them the run is reported, and the caller fails it.
+set parasitics 0
+if {$::env(FLAT_TOP_SPEF) ne "" && $::env(FLAT_SLICE_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  for {set slice 0} {$slice < 8} {incr slice} {
+    read_spef -path u_slice$slice $::env(FLAT_SLICE_SPEF)
+  }
+  set_propagated_clock [all_clocks]
+  set parasitics 1
+}
+
+# Report the worst paths
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT)
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
+puts [format "FIGURE flat %s %s setup_ns %.3f hold_ns %.3f parasitics %s" $corner $mode \
+  [expr {$setup / 1e-9}] [expr {$hold / 1e-9}] [expr {$parasitics ? "yes" : "no"}]]
+exit 0
