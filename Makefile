@@ -1,6 +1,7 @@
 # Morlaix-SIL build
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
@@ -37,4 +38,6 @@ signoff-slice: slice-final
 signoff-top: top-final signoff-slice
 	$(SIGNOFF) run signoff/morlaix.toml
 
+# Sign-off of both levels, then the project's own checks
 signoff: signoff-top
+	$(MAKE) checks
