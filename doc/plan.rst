@@ -227,8 +227,13 @@ Clamps
 ~~~~~~
 
 Every slice output bit passes a clamp, which is a two-input AND cell on VDD
-whose other input is ``clamp_open``. ``clamp_open`` is the OR of one ``clk_mp``
-register (``clamp_n_q``) and ``scan_mode``, so shift never clamps a chain. A
+whose other input is that slice's ``clamp_open``. ``clamp_open[s]`` is the OR
+of ``scan_mode`` and the AND of the slice's own clamp-enable register
+(``clamp_n[s]``) with the asynchronously asserted ``clk_mp`` reset, so shift
+never clamps a chain and a reset closes the clamps at once. Each slice has its
+own clamp-enable register, loaded alike from the power sequencer, so that the
+register stands beside its clamps; one register for all eight needed a buffer
+tree across the whole die, which reached the offer clamps late. A
 slice has 122 outputs, so the top contains 976 clamps. The clamps of each
 slice form one bank in the south band, except the ``l2_ready`` clamps, which
 are placed at the north edge beside the L2 pins to keep that port path short.
@@ -353,8 +358,9 @@ through synchronizers. The sequencer acts on a power-up condition or a
 power-down request only after it has held for 4 cycles, because the two
 synchronizers can resolve a cycle apart when a ``clk_reg`` reset moves both
 port registers on one edge. ``pwr_off_ack`` comes from a ``clk_reg`` register
-fed from the sequencer's state through a synchronizer. One register drives every
-slice's ``rst_n`` and one is ``clamp_n_q``.
+fed from the sequencer's state through a synchronizer. Each slice has its own
+reset register (``slice_rst_n[s]``) and clamp-enable register
+(``clamp_n[s]``), all loaded alike from the sequencer's state.
 
 .. list-table::
    :header-rows: 1

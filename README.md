@@ -45,7 +45,7 @@ hand-off views and every sign-off check that needs them; the bench run
 
 The test command, which CI runs, is
 
-    make ci
+    make -k ci
 
 It runs the sign-off command's lock, design and bench checks, the slice flow
 through detailed placement with the equivalence check of the placed netlist
