@@ -239,7 +239,11 @@ the slot takes no other group, and every other offer for it is refused, even
 while the slot is empty.
 
 Uncontended, the first request of a batch leaves on ``ch_desc`` 7 cycles
-after its group is released and 5 cycles after the slice offers it.
+after its group is released and 5 cycles after the slice offers it. A group
+that is released by its age limit alone is released in the cycle in which its
+age reaches the limit, so a lone request with nothing ahead of it leaves
+between limit + 8 and limit + 12 cycles after the cycle in which its port
+took it, and never earlier.
 
 Ordering
 --------
@@ -394,6 +398,8 @@ Every write to a configuration register sends the whole configuration to the
    * - ``CTRL.bist_start``
      - a rising value starts BIST in each powered slice once it is empty.
        Software must set ``CTRL.drain`` first and wait for ``STATUS.idle``.
+       BIST runs March C- over every word of the five memories of each
+       slice, which takes 1,284 ``clk_mp`` cycles from its start.
        ``STATUS.bist_done`` rises when BIST ends, with ``bist_fail``, and both
        clear when ``bist_start`` is cleared. BIST overwrites every stored
        request, and L2 ports stay closed while it runs.
