@@ -44,6 +44,11 @@ sdc = ["constraints/morlaix_slice.sdc"]
 name = "shift"
 sdc = ["constraints/morlaix_slice.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer or test mux of its own; scan_mode is a port so that the slice and top netlists keep one scan interface"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
