@@ -1,0 +1,16 @@
+mutants-1: first mutant run of the top-level bench
+==================================================
+
+The mutant check of the top configuration ran on the RTL of commit cb013de
+with the bench of commit a3f9e9f, in which all twelve runs pass. It caught 22
+of 30 mutants over all modules (the bar is 26) and 16 of 20 in control logic
+(the bar is 14), in 878 s.
+
+The survivors point at behaviour that no run pins down closely: the stream
+flag and the age counters (a lone request's release time is not checked
+exactly), hash and row bits that no mask uses, the reset synchronizer's
+bypass (reset release two cycles early), the BIST flush (its duration is not
+checked), a same-cycle grant that clears a same-row wait bit, and a clock
+gate's test pin. The interface now states a lone request's release window and
+the BIST duration, so that the bench can check them, and the bench is being
+extended from the specification.
