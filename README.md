@@ -47,7 +47,7 @@ The test command, which CI runs, is
 
     make -k ci
 
-It runs the sign-off command's lock, design and bench checks, the slice flow
+It runs the sign-off command's lock, design, bench and mutant checks, the slice flow
 through detailed placement with the equivalence check of the placed netlist
 against the RTL, the early sign-off of both levels, and the floorplan check.
 
