@@ -61,6 +61,12 @@ module morlaix_scoreboard
   logic [39:0] watch_line = '1;
   int          watch_latency = -1;
 
+  // Departures of every request while a test follows them
+  bit          probe_on = 1'b0;
+  longint      probe_cycle[logic [39:0]];
+  int          probe_latency[logic [39:0]];
+  logic [2:0]  probe_channel[logic [39:0]];
+
   // Offered load per channel over a sliding window
   int     offered_now[8] = '{default: 0};
   int     offered_sum[8] = '{default: 0};
@@ -283,6 +289,11 @@ module morlaix_scoreboard
     end
 
     if (desc[39:0] == watch_line) watch_latency = latency;
+    if (probe_on) begin
+      probe_cycle[desc[39:0]] = cycle;
+      probe_latency[desc[39:0]] = latency;
+      probe_channel[desc[39:0]] = ch;
+    end
     pending.delete(id);
     delivered_total++;
     delivered_channel[channel]++;

@@ -1003,8 +1003,27 @@ module morlaix_tb;
 
     wait_delivered(4000, "order");
     $display("test: largest run of one key on a channel: %0d", sb.max_segment);
+    row_stream_case();
     stop_traffic();
     refusal_case();
+  endtask
+
+  // Each port sends 24 requests to one row of each bank in turn, at random
+  // gaps, with BATCH.max 2. The groups of a row fill and leave one after
+  // another, so new groups open around the grant of the older ones.
+  task automatic row_stream_case();
+    $display("test: one row per bank in turn, BATCH 2");
+    write_register(REG_BATCH, 32'd2);
+    for (int p = 0; p < 8; p++) begin
+      for (int bank = 0; bank < 16; bank++)
+        for (int i = 0; i < 24; i++)
+          port_queue[p].push_back({1'(i % 2), 4'hF, 19'd0, 32'h0070_0000 + 32'(p * 16 + bank), 4'(bank), 4'(i % 16)});
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = 50 + 10 * (p % 4);
+    end
+    traffic_on = 1'b1;
+    wait_delivered(6000, "row streams");
+    write_register(REG_BATCH, 32'd3);
   endtask
 
   // Slice 0 holds one old single-request group and a stream of younger full
@@ -1042,6 +1061,146 @@ module morlaix_tb;
     write_masks(masks_of(reset_regs()));
   endtask
 
+  // A row of its own for each request, chosen so that the key hashes to the
+  // given channel under the active masks
+  function automatic logic [39:0] line_on(logic [31:0] row_base, int bank, int column, int channel);
+    logic [39:0] line;
+    for (int r = 0; r < 4096; r++) begin
+      line = {row_base + 32'(r), 4'(bank), 4'(column)};
+      if (channel_of(line[39:4], sb.masks) == channel[2:0]) return line;
+    end
+    errors++;
+    $display("error: no row above %08h hashes to channel %0d", row_base, channel);
+    return line;
+  endfunction
+
+  // Check that a group left as one batch, its first request within the
+  // given latency window
+  task automatic check_batch(logic [39:0] line, int size, int low, int high, string what);
+    int latency;
+    if (!sb.probe_latency.exists(line)) begin
+      fail($sformatf("%s: line %010h never left", what, line));
+      return;
+    end
+    latency = sb.probe_latency[line];
+    if (latency < low || latency > high)
+      fail($sformatf("%s: line %010h left %0d cycles after its port took it, window %0d to %0d",
+                     what, line, latency, low, high));
+    for (int i = 1; i < size; i++) begin
+      if (!sb.probe_cycle.exists(line + 40'(i)) || sb.probe_cycle[line + 40'(i)] != sb.probe_cycle[line] + i ||
+          sb.probe_channel[line + 40'(i)] != sb.probe_channel[line])
+        fail($sformatf("%s: line %010h did not follow line %010h in one batch", what, line + 40'(i), line));
+    end
+  endtask
+
+  // Lone groups in every place of every slice. Each port fills the three
+  // places of all 16 banks with pairs of one row, which only the random age
+  // limit releases, then sends groups that fill to BATCH.max, then one
+  // stream group. The ports move in step and each slot sends every port to
+  // its own channel, so nothing is ahead of a group when it is released.
+  // The slot gap varies to meet each channel at several points of its
+  // window count.
+  localparam int RANDOM_LIMIT = 240;
+  localparam int STREAM_LIMIT = 400;
+
+  task automatic age_window_case();
+    logic [39:0] pairs[8][48];
+    logic [39:0] triples[8][16];
+    logic [39:0] streams[8];
+    logic [39:0] line;
+    int low[8];
+    int high[8];
+    int offset;
+
+    $display("test: lone groups in every place, AGE stream %0d, random %0d, BATCH 3", STREAM_LIMIT, RANDOM_LIMIT);
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, {6'd0, 10'(RANDOM_LIMIT), 6'd0, 10'(STREAM_LIMIT)});
+    sb.age_ceiling_cycles = age_ceiling(regs);
+    sb.probe_on = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = 100;
+      drop_pct[p] = 0;
+    end
+    traffic_on = 1'b1;
+
+    // Send pairs, three rows per bank
+    for (int slot = 0; slot < 48; slot++) begin
+      for (int p = 0; p < 8; p++) begin
+        pairs[p][slot] = line_on(32'h0040_0000 + 32'(p) * 32'h2000 + 32'(slot) * 32'h40, slot % 16,
+                                 2 + slot % 11, (p + slot) % 8);
+        port_queue[p].push_back({1'b1, 4'hF, 19'd0, pairs[p][slot]});
+      end
+      wait_cycles(2);
+      for (int p = 0; p < 8; p++) port_queue[p].push_back({1'b0, 4'hF, 19'd0, pairs[p][slot] + 40'd1});
+      wait_cycles(1 + slot % 3);
+    end
+    wait_delivered(RANDOM_LIMIT + 400, "age windows");
+
+    // Check the window of each pair and its spread on each channel
+    for (int c = 0; c < 8; c++) begin
+      low[c] = 1 << 20;
+      high[c] = -1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int slot = 0; slot < 48; slot++) begin
+        check_batch(pairs[p][slot], 2, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12,
+                    $sformatf("port %0d, bank %0d, place %0d", p, slot % 16, slot / 16));
+        if (sb.probe_latency.exists(pairs[p][slot])) begin
+          offset = sb.probe_latency[pairs[p][slot]] - RANDOM_LIMIT;
+          if (offset < low[(p + slot) % 8]) low[(p + slot) % 8] = offset;
+          if (offset > high[(p + slot) % 8]) high[(p + slot) % 8] = offset;
+        end
+      end
+    end
+    for (int c = 0; c < 8; c++) $display("test: channel %0d: lone groups left at limit + %0d to %0d", c, low[c], high[c]);
+
+    // Release and the way to the channel are the same for every lone group,
+    // so one offset must hold on every channel
+    for (int c = 0; c < 8; c++)
+      if (low[c] != high[c] || low[c] != low[0])
+        fail($sformatf("channel %0d: lone groups left at limit + %0d to %0d, channel 0 at limit + %0d",
+                       c, low[c], high[c], low[0]));
+
+    // Send groups that fill to BATCH.max, each bank once
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int p = 0; p < 8; p++) begin
+        triples[p][slot] = line_on(32'h0050_0000 + 32'(p) * 32'h2000 + 32'(slot) * 32'h40, slot, 3, (p + slot) % 8);
+        for (int i = 0; i < 3; i++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, triples[p][slot] + 40'(i)});
+      end
+      wait_cycles(6 + slot % 3);
+    end
+    wait_delivered(RANDOM_LIMIT + 400, "full groups");
+
+    // A full group leaves before any age limit could release it
+    for (int p = 0; p < 8; p++)
+      for (int slot = 0; slot < 16; slot++)
+        check_batch(triples[p][slot], 3, 0, RANDOM_LIMIT, $sformatf("port %0d, bank %0d, full group", p, slot));
+
+    // Send one stream group per port: the line after the last of a bank
+    // opens the next row in bank 0
+    for (int p = 0; p < 8; p++) begin
+      for (int r = 0; r < 4096; r++) begin
+        line = {32'h0060_0000 + 32'(p) * 32'h2000 + 32'(r), 4'hF, 4'hF};
+        if (channel_of(line[39:4], sb.masks) == 3'(p) && channel_of(line[39:4] + 36'd1, sb.masks) == 3'(p)) break;
+      end
+      streams[p] = line;
+      port_queue[p].push_back({1'b1, 4'hF, 19'd0, line});
+      port_queue[p].push_back({1'b1, 4'hF, 19'd0, line + 40'd1});
+    end
+    wait_delivered(STREAM_LIMIT + 400, "stream groups");
+    for (int p = 0; p < 8; p++) begin
+      check_batch(streams[p], 1, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12, $sformatf("port %0d, random group", p));
+      check_batch(streams[p] + 40'd1, 1, STREAM_LIMIT + 8, STREAM_LIMIT + 12, $sformatf("port %0d, stream group", p));
+    end
+
+    sb.probe_on = 1'b0;
+    sb.probe_cycle.delete();
+    sb.probe_latency.delete();
+    sb.probe_channel.delete();
+    write_register(REG_BATCH, 32'd16);
+  endtask
+
   // Groups that only age can release. Each port sends one request every 20
   // to 60 cycles, a light load.
   task automatic test_age();
@@ -1070,6 +1229,7 @@ module morlaix_tb;
     end
     wait_delivered(1000, "age trickle");
     $display("test: longest wait %0d cycles", sb.max_latency);
+    age_window_case();
 
     // Lowering the limit releases groups that are already past it
     $display("test: AGE lowered with old groups open");
@@ -1276,6 +1436,14 @@ module morlaix_tb;
     write_mask(8'h09, 32'h8, 400);
     write_mask(8'h08, 32'h111, 400);
     wait_cycles(300);
+
+    // Use every key bit in every mask over two changes
+    for (int shift = 0; shift < 6; shift += 3) begin
+      $display("test: masks of all key bits but one");
+      for (int k = 0; k < 3; k++) next[k] = 36'hF_FFFF_FFFF ^ (36'h1 << (k + shift));
+      write_masks(next);
+      wait_cycles(300);
+    end
 
     stop_traffic();
   endtask
