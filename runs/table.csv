@@ -4,3 +4,4 @@ place-1,2026-12-20,96f1ba7,morlaix_slice,detailed placement,26.1,0,-9.3,,,5694,2
 place-1,2026-12-20,96f1ba7,morlaix,detailed placement,28.3,0,-6.7,,,,22257,runs/place-1.rst
 slice-signoff-1,2026-12-20,cb013de,morlaix_slice,sign-off,4.6,0,-10.5,0,0,4363,26805,runs/slice-signoff-1.rst
 mutants-1,2026-12-20,a3f9e9f,morlaix,mutants,,,,,,,,runs/mutants-1.rst
+slice-signoff-3,2026-12-20,cb013de,morlaix_slice,sign-off,0.6,0,1.6,0,0,4338,26805,runs/slice-signoff-3.rst
