@@ -41,10 +41,15 @@ if {$mode eq "shift"} {
 }
 
 # Slices powered off
-# The clamp register holds clamp_n at 0, so every clamp drives 0 and no path
-# leaves an unpowered slice. Its flop has only an inverted output, so QN is 1.
+# Each slice's clamp register holds its clamp_n bit at 0, so every clamp
+# drives 0 and no path leaves an unpowered slice. The flops have only an
+# inverted output, so QN is 1.
 if {$mode eq "off"} {
-  set_case_analysis 1 [get_pins -of_objects [get_cells {u_power_sequencer.clamp_n$*}] -filter "name == QN"]
+  set clamp_registers [get_cells {u_power_sequencer.clamp_n*}]
+  if {[llength $clamp_registers] != 8} {
+    error "expected 8 clamp registers, found [llength $clamp_registers]"
+  }
+  set_case_analysis 1 [get_pins -of_objects $clamp_registers -filter "name == QN"]
 }
 
 # Port drive and load
@@ -71,6 +76,22 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_mp]
 # and that path has no clock at either end.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_mp_n rst_reg_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_mp_n rst_reg_n}]
+
+# Reset assertion at the outputs
+# The clk_mp synchronizer's output also closes every slice's clamps at once,
+# so rst_mp_n drops l2_ready, the slices' other outputs and ch_valid through
+# logic, with no clock at either end. That path is bounded to one clk_mp
+# period, less each port's external delay, which the timer takes off any
+# bound that ends at a port. Its hold check is removed by the false path
+# above.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mp_n] \
+  -to [get_ports {l2_ready[*] ch_valid[*] ch_desc[*] scan_out[*]}]
+
+# rst_reg_n drops reg_ack, reg_rdata and pwr_off_ack in the same way, but
+# those ports carry 4 ns of external delay against clk_reg, so a bound at the
+# port would leave a negative budget. The path is bounded up to the
+# synchronizer above, and the two gates behind it are left to the register
+# port's own clk_reg budget.
 
 # Port budgets
 set mp_outside [at_mean_arrival clk_mp]

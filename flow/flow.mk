@@ -78,19 +78,74 @@ slice-netlist: slice-place-detail
 slice-equivalence: slice-netlist
 	$(call equivalence_command,morlaix_slice,$(SLICE)/3_4_place_detail.v,clk_mp,$(SLICE_RTL),$(SS_LIBS) $(SRAM_LIB))
 
-# Slice views, one session a corner
-SLICE_VIEW_STAGE = 3_4_place_detail
+# Slice clock tree, repair and routing
+# These stages time both corners, and keep setup and hold margins for the
+# routes and for the top. The registers at the slice's data inputs take the
+# SLVT flop, whose shorter setup and hold widen the ports' narrow window.
+SLICE_LATE_ENV = $(SLICE_ENV) FAST_LIBS="$(FF_LIBS) $(SRAM_LIB)" SETUP_MARGIN=15 HOLD_MARGIN=15 \
+  PORT_REGISTER_VT=SL
+SLICE_LATE_COMMON = $(SLICE_COMMON) flow/corners.tcl
 
-slice-views: slice-place-detail
+.PHONY: slice-clock-tree slice-repair slice-global-route slice-detail-route slice-eco slice-fill \
+  slice-final slice-6-final slice-gds slice-final-picture
+
+slice-clock-tree: slice-place-detail
+	@$(call layout_stage,$(SLICE),4_1_cts,flow/slice/clock_tree.tcl,\
+	  $(SLICE)/3_4_place_detail.odb flow/clock_tree.tcl $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-repair: slice-clock-tree
+	@$(call layout_stage,$(SLICE),4_2_repair,flow/repair.tcl,\
+	  $(SLICE)/4_1_cts.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-global-route: slice-repair
+	@$(call layout_stage,$(SLICE),5_1_global_route,flow/global_route.tcl,\
+	  $(SLICE)/4_2_repair.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-detail-route: slice-global-route
+	@$(call layout_stage,$(SLICE),5_2_detail_route,flow/detail_route.tcl,\
+	  $(SLICE)/5_1_global_route.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-eco: slice-detail-route
+	@$(call layout_stage,$(SLICE),5_3_eco,flow/eco.tcl,\
+	  $(SLICE)/5_2_detail_route.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-fill: slice-eco
+	@$(call layout_stage,$(SLICE),6_fill,flow/fill.tcl,\
+	  $(SLICE)/5_3_eco.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+slice-6-final: slice-fill
+	@$(call layout_stage,$(SLICE),6_final,flow/final.tcl,\
+	  $(SLICE)/6_fill.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+
+# The SRAM has no layout of its own, so only the cells' GDS is merged.
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice-gds: slice-6-final
+	@$(RUN_STAGE) $(SLICE) gds "$(SLICE)/6_final.gds" "$(SLICE)/6_final.def flow/write_gds.sh" \
+	  flow/write_gds.sh morlaix_slice $(SLICE) "$(CELL_GDS)"
+
+slice-final-picture: slice-6-final
+	@$(RUN_STAGE) $(SLICE) final_picture "$(SLICE)/reports/6_final.png" \
+	  "$(SLICE)/6_final.def flow/picture.tcl" \
+	  env $(SLICE_ENV) STAGE=6_final PICTURE_WIDTH=1200 $(VIEWER_RUN) flow/picture.tcl
+
+slice-final: slice-gds slice-views slice-final-picture
+
+# Slice views, one session a corner
+# They are written from the routed slice, whose clock latency the top's tree
+# is balanced against.
+SLICE_VIEW_STAGE = 6_final
+
+slice-views: slice-6-final
 	@$(RUN_STAGE) $(SLICE) views_SS "$(SLICE)/views/morlaix_slice_SS.lib $(SLICE)/views/morlaix_slice.lef" \
-	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_COMMON)" \
+	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_LATE_COMMON)" \
 	  env $(SLICE_ENV) SDC_FOR_VIEWS=1 CORNER=SS STAGE=$(SLICE_VIEW_STAGE) $(PNR_RUN) flow/slice/write_views.tcl
 	@$(RUN_STAGE) $(SLICE) views_TT "$(SLICE)/views/morlaix_slice_TT.lib" \
-	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_COMMON)" \
+	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_LATE_COMMON)" \
 	  env $(SLICE_ENV) LIBS="$(TT_LIBS) $(SRAM_LIB)" SDC_FOR_VIEWS=1 CORNER=TT STAGE=$(SLICE_VIEW_STAGE) \
 	  $(PNR_RUN) flow/slice/write_views.tcl
 	@$(RUN_STAGE) $(SLICE) views_FF "$(SLICE)/views/morlaix_slice_FF.lib" \
-	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_COMMON)" \
+	  "$(SLICE)/$(SLICE_VIEW_STAGE).odb flow/slice/write_views.tcl $(SLICE_LATE_COMMON)" \
 	  env $(SLICE_ENV) LIBS="$(FF_LIBS) $(SRAM_LIB)" SDC_FOR_VIEWS=1 CORNER=FF STAGE=$(SLICE_VIEW_STAGE) \
 	  $(PNR_RUN) flow/slice/write_views.tcl
 
@@ -131,7 +186,16 @@ top-floorplan: top-synth
 
 top-power-grid: top-floorplan
 	@$(call layout_stage,$(TOP),2_2_power_grid,flow/top/power_grid.tcl,\
-	  $(TOP)/2_1_floorplan.odb $(TOP_COMMON),$(TOP_ENV))
+	  $(TOP)/2_1_floorplan.odb power/bumps.csv $(TOP_COMMON),$(TOP_ENV))
+
+# Bump map and sign-off power sources
+# Both files are committed. The map follows the top's floorplan, so it is
+# written again only when the die or the slices move.
+.PHONY: bump-map
+bump-map: top-floorplan
+	python3 power/bump_map.py bumps --floorplan $(TOP)/2_1_floorplan.def --lef $(SLICE_LEF) \
+	  --output power/bumps.csv
+	python3 power/bump_map.py sources --bumps power/bumps.csv --output power/sources.toml
 
 top-scan-swap: top-power-grid
 	@$(call layout_stage,$(TOP),2_3_scan_swap,flow/top/scan_swap.tcl,\
@@ -171,3 +235,52 @@ top-netlist: top-place-detail
 top-equivalence: top-netlist
 	$(call equivalence_command,morlaix,$(TOP)/3_4_place_detail.v,clk_mp clk_reg,$(TOP_RTL),\
 	  $(SS_LIBS) $(SLICE_LIB_SS),morlaix_slice)
+
+# Top clock tree, repair and routing
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIBS="$(FF_LIBS) $(SRAM_LIB) $(SLICE)/views/morlaix_slice_FF.lib" \
+  SETUP_MARGIN=15 HOLD_MARGIN=15
+TOP_LATE_COMMON = $(TOP_COMMON) flow/corners.tcl $(SLICE)/views/morlaix_slice_FF.lib
+
+.PHONY: top-clock-tree top-repair top-global-route top-detail-route top-eco top-fill top-6-final \
+  top-gds top-final-picture top-final
+
+top-clock-tree: top-place-detail
+	@$(call layout_stage,$(TOP),4_1_cts,flow/top/clock_tree.tcl,\
+	  $(TOP)/3_4_place_detail.odb flow/clock_tree.tcl $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-repair: top-clock-tree
+	@$(call layout_stage,$(TOP),4_2_repair,flow/repair.tcl,\
+	  $(TOP)/4_1_cts.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-global-route: top-repair
+	@$(call layout_stage,$(TOP),5_1_global_route,flow/global_route.tcl,\
+	  $(TOP)/4_2_repair.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-detail-route: top-global-route
+	@$(call layout_stage,$(TOP),5_2_detail_route,flow/detail_route.tcl,\
+	  $(TOP)/5_1_global_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-eco: top-detail-route
+	@$(call layout_stage,$(TOP),5_3_eco,flow/eco.tcl,\
+	  $(TOP)/5_2_detail_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-fill: top-eco
+	@$(call layout_stage,$(TOP),6_fill,flow/fill.tcl,\
+	  $(TOP)/5_3_eco.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+top-6-final: top-fill
+	@$(call layout_stage,$(TOP),6_final,flow/final.tcl,\
+	  $(TOP)/6_fill.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+
+# The slices' own GDS is merged with the cells'.
+top-gds: top-6-final slice-gds
+	@$(RUN_STAGE) $(TOP) gds "$(TOP)/6_final.gds" \
+	  "$(TOP)/6_final.def $(SLICE)/6_final.gds $(SLICE_LEF) flow/write_gds.sh" \
+	  env MACRO_LEFS=$(SLICE_LEF) flow/write_gds.sh morlaix $(TOP) "$(CELL_GDS) $(SLICE)/6_final.gds"
+
+top-final-picture: top-6-final
+	@$(RUN_STAGE) $(TOP) final_picture "$(TOP)/reports/6_final.png" \
+	  "$(TOP)/6_final.def flow/picture.tcl" \
+	  env $(TOP_ENV) STAGE=6_final PICTURE_WIDTH=1200 $(VIEWER_RUN) flow/picture.tcl
+
+top-final: top-gds top-final-picture

@@ -35,6 +35,12 @@ foreach net [$block getNets] {
 }
 
 # Draw
+# A picture for the documents is drawn at a set width in pixels, which keeps
+# the file small; otherwise at 0.1 um a pixel.
 file mkdir $build/reports
-save_image -resolution 0.1 $build/reports/$stage.png
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  save_image -width $::env(PICTURE_WIDTH) $build/reports/$stage.png
+} else {
+  save_image -resolution 0.1 $build/reports/$stage.png
+}
 puts "picture in $build/reports/$stage.png"

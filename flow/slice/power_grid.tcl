@@ -24,10 +24,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# The SRAMs' VDD and VSS are full-width M4 stripes, which the M5 straps cross.
+# The SRAMs' VDD and VSS are full-width M4 stripes. Each SRAM draws about
+# 3 mW at peak, and the core's M5 straps, 5.4 um apart, left it the
+# slice's largest drop (0.82% against the 0.8% limit), so M5 straps every
+# 1.08 um cross the SRAMs and reach the M6 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0} -halo {0.2 0.2 0.2 0.2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -12,6 +12,28 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
+# Read the bump columns
+# Every bump column carries one M9 strap of each supply, in the order VDD,
+# VDD_SW, VSS, so that each bump lands on a strap of its own net. The bump
+# map gives the columns and each bump's strap.
+set bump_file [open power/bumps.csv]
+gets $bump_file
+gets $bump_file
+set strap_x {}
+set columns {}
+while {[gets $bump_file line] >= 0} {
+  lassign [split $line ,] name net x y strap
+  dict set strap_x $net $strap 1
+  lappend columns $x
+}
+close $bump_file
+set columns [lsort -real -unique $columns]
+set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+set m9_width 1.6
+set m9_spacing 2.4
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m9_offset [expr {[lindex $columns 0] - $m9_width - $m9_spacing - $core_x}]
+
 # Core grid
 # M1 rails follow the rows, doubled on M2, and meet the M7 straps through a
 # via stack. M7, M8 and M9 straps carry all three supplies across the whole
@@ -23,7 +45,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VDD_SW VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0 -nets {VDD VDD_SW VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0 -nets {VDD VDD_SW VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+  -offset $m9_offset -nets {VDD VDD_SW VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -43,5 +66,24 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VDD_SW
 check_power_grid -net VSS
+
+# Check that every bump lands on its strap
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+foreach net {VDD VDD_SW VSS} {
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict set found [format %.3f [expr {([$box xMin] + [$box xMax]) / 2 / $unit}]] 1
+    }
+  }
+  foreach x [dict keys [dict get $strap_x $net]] {
+    if {![dict exists $found [format %.3f $x]]} {
+      error "no M9 strap of $net at x = $x um under its bumps (straps at [lrange [lsort -real [dict keys $found]] 0 3] ...)"
+    }
+  }
+  puts "$net: [dict size [dict get $strap_x $net]] bump straps on M9"
+}
 
 save_stage 2_2_power_grid

@@ -25,7 +25,7 @@ set strip_top [expr {$band_top - 21.0}]
 
 # Names are matched without the escapes that the database keeps before
 # brackets.
-proc make_region {name box patterns} {
+proc make_region {name box patterns {exclude {}}} {
   global block unit
   set region [odb::dbRegion_create $block $name]
   lassign $box x1 y1 x2 y2
@@ -36,6 +36,13 @@ proc make_region {name box patterns} {
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL"} continue
     set cell_name [string map {\\ {}} [$inst getName]]
+    set excluded 0
+    foreach pattern $exclude {
+      if {[string match $pattern $cell_name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} continue
     foreach pattern $patterns {
       if {[string match $pattern $cell_name]} {
         $region addInst $inst
@@ -71,10 +78,10 @@ proc cell_area {patterns} {
 # Matcher in the middle
 # The matcher, with the channel hash that synthesis merged into it, stands in
 # the middle strip, sized for half density. With it stand:
-# - the clamps of every slice's batch offer and the register of clamp_n. The
-#   clamp enable and the offers both lie on the arbitration path, and one
-#   register drives every clamp, so with the offer clamps under their slices
-#   the enable's buffer tree would span the die ahead of the hash. Here the
+# - the clamps of every slice's batch offer and the slices' clamp_n
+#   registers, one a slice, beside them. The clamp enable and the offers
+#   both lie on the arbitration path, so with the offer clamps under their
+#   slices the enable would reach them late, ahead of the hash. Here the
 #   long wire is the offer's own, from the slice pin to its clamp.
 # - the clk_mp side of the configuration, which holds the hash masks and
 #   reaches all eight slices.
@@ -86,7 +93,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
     lappend offer_clamps "u_clamp$slice.g_clamp\\\[$bit\\\].*"
   }
 }
-set matcher_cells [concat [list "u_matcher.*" "u_config.*" "u_power_sequencer.clamp_n\$*" \
+set matcher_cells [concat [list "u_matcher.*" "u_config.*" "u_power_sequencer.clamp_n\\\[*" \
   "u_reset_sync_mp.*"] $offer_clamps]
 set strip_height [expr {$strip_top - $strip_bottom}]
 set half_width [expr {max(60.0, [cell_area $matcher_cells] / 0.5 / $strip_height / 2)}]
@@ -112,11 +119,17 @@ for {set slice 0} {$slice < 8} {incr slice} {
     lappend scan_clamps "u_clamp$slice.g_clamp\\\[$bit\\\].*"
   }
 }
+#
+# The slices' reset registers (slice_rst_n, one a slice) join no region, and
+# settle between the sequencer and their slices. Boxes under each slice were
+# tried: eight lone registers across the die took the clock tree to 660 ps
+# and left setup 52 ps short at detailed routing, against +74 ps without.
 set register_cells [concat [list "u_register_block.*" "u_power_sequencer.*" "u_reset_sync_reg.*"] \
   $scan_clamps]
+set slice_resets [list "u_power_sequencer.slice_rst_n\\\[*"]
 set register_width [expr {max(60.0, [cell_area $register_cells] / 0.5 / $strip_height)}]
 make_region registers [list $core_x1 $strip_bottom [expr {$core_x1 + $register_width}] $strip_top] \
-  $register_cells
+  $register_cells $slice_resets
 
 # Crossbar along the south edge
 # One strip under all slices, as high as the band under slice 7 allows, holds

@@ -1,0 +1,43 @@
+# Top clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+load_stage 3_4_place_detail
+
+# Buffer the ports
+# Every port that switches meets a buffer of its own.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+detailed_placement
+
+# Build the trees
+# clk_mp reaches the top's registers and the eight slices' clock pins. Each
+# slice pin counts with the insertion delay that the slice's timing view
+# gives (its clock tree path), so the top's registers are balanced against
+# the slices' own registers. clk_reg gets a tree of its own.
+set_clock_wires
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -max_skew 25 -max_slew 50
+detailed_placement
+
+# Delay the early branches
+# The builder leaves the matcher's and crossbar's branches up to 80 ps ahead
+# of the registers that it balanced against the slices' inner latency. Two
+# rounds of delay buffers at the roots of those branches close most of it.
+set ::clock_tree_built 1
+read_tree_constraints
+foreach round {1 2} {
+  estimate_parasitics -placement
+  delay_early_branches clk_mp 15 BUFx4f_ASAP7_75t_L 25
+  detailed_placement
+}
+check_placement -verbose
+
+# Time behind the tree
+read_tree_constraints
+estimate_parasitics -placement
+report_clock_with_blocks
+report_placed_timing 4_1_cts
+save_stage 4_1_cts
