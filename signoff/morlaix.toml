@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/morlaix.limits.toml"
+include = ["signoff/morlaix.limits.toml", "power/sources.toml"]
 design = "design.json"
 patience = 3
 
