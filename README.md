@@ -16,30 +16,36 @@ south band.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans and meet setup at the slow corner with ideal clocks; the clock
-tree, routing and the whole sign-off run are the next work. The figures below
-come from commit 4309f00 unless a row says otherwise.
+The design is **not signed off**. The slice has been through the whole
+sign-off command: every check passes except the mutant score of its own draw
+(19 of 30 caught, 26 needed) and the record of its figures, which follows a
+passing run (run slice-signoff-3). The top is placed on its floorplan and
+meets setup at the slow corner with ideal clocks (run place-1); its clock
+tree, routing and whole sign-off run are the next work. The figures below
+come from commit dd72d49 unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_mp at SS, 5% OCV, 30 ps setup uncertainty | slack >= 0 | slice +26.1 ps, top +28.3 ps (placed, ideal clocks) | place-1 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | not yet measured (no clock tree) | |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps (routed, extracted); top +28.3 ps (placed, ideal clocks) | slice-signoff-3, place-1 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps at FF; top not yet measured | slice-signoff-3 |
 | throughput, workload run | at least 90% | 96.4% | bench (workload) |
-| slice cells | planned 24,000 | 26,810 (`OPEN_ROWS` = 3) | place-1 |
-| top cells of its own | planned 14,000 | 22,257 | place-1 |
-| slice utilization | 53% | 54.9% | place-1 |
+| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-3 |
+| top cells of its own | planned 14,000 | 22,257 synthesized | place-1 |
+| slice utilization | 53% | 55.8% | slice-signoff-3 |
 | SLVT share per level | at most 28% | slice 3.2%, top 14.2% | place-1 |
 | channels between slices | at most 12 um | 11.88 um | place-1 |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | placement and routing blockages in place | place-1 |
-| static IR drop at 1.25 x peak power | 3% per rail | not yet measured | |
-| power-down simulation, clamp check, BIST on the final netlist | pass | not yet run | |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | placement and routing blockages in place, no cell or wire inside | place-1 |
+| static IR drop at 1.25 x peak power | 3% per rail (slice 0.8%, top 1.6% at peak) | slice 0.26%; top not yet measured | slice-signoff-3 |
+| slice clock skew and clock-pin slew | 60 ps slew at TT | skew 11.9 ps, slew 31.4 ps | slice-signoff-3 |
+| DRC and router violations | none | slice 0 and 0 | slice-signoff-3 |
+| power-down simulation, clamp check, BIST on the final netlist | pass | on placed netlists: BIST, scan and power-down pass; the clamp check fails (buffers between slice outputs and clamps) | scripts/README.rst |
 
-Closed: the specification and review, the protocol models, the RTL of both
-levels, the testbench (11 of 12 runs pass, see below), constraints of every
-mode, and placement of both levels. Open: clock tree, routing, GDS, the
-hand-off views and every sign-off check that needs them; the bench run
-`random_hash` (see `tb/failures.rst`); the items in `signoff/pending`.
+Closed: the specification and its review, the protocol models, the RTL of
+both levels, the testbench (all twelve runs pass; coverage 100% of lines),
+constraints of every mode, placement of both levels, and every sign-off
+check of the slice but two. Open: the slice's mutant score, the top's clock
+tree, routing, GDS and whole sign-off run, the project's own checks on the
+final netlists, and the items in `signoff/pending`.
 
 ## Using the repository
 
