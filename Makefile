@@ -12,7 +12,7 @@ all: slice top
 
 # Specification and bench
 bench:
-	$(SIGNOFF) run signoff/morlaix.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench-morlaix
+	$(SIGNOFF) run signoff/morlaix.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-morlaix
 
 mutants:
 	$(SIGNOFF) run signoff/morlaix.toml --only mutants --out $(SIGNOFF_OUT)/mutants-morlaix

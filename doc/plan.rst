@@ -576,6 +576,15 @@ the estimated 9,360 um2 the slice comes to about 51 x 183 um and the die to
 about 505 x 252 um. The south band under the row of seven is then about
 64 um high.
 
+The first synthesis replaced the estimate. The slice's cells take 4,054 um2
+at scan flip-flop size, plus 1% for taps and 1,404.5 um2 of SRAM, so 53%
+utilization needs a core of 10,375 um2. With h = 4w - 22 the slice core is
+52.92 x 196.29 um and its die 55.08 x 198.45 um, and the top's die is
+534.38 x 267.30 um (142,840 um2) with 11.88 um channels, a south band of
+63.7 um and a band of 14.9 um under slice 7 (run place-1). Slice 7's L2 pins
+are confined to the west 8 um of its north edge, which lies clear of the
+keep-out at this slice width.
+
 The south band contains, from west to east, the register block and the power
 sequencer, then the clamp banks and hashes under their slices, and the
 matcher in the middle. The channel pins of channel c stand under slice c,
@@ -720,6 +729,14 @@ IR drop. The project's own scripts cover the rest:
 * the floorplan check in CI (utilization, channels, keep-out, pin sides,
   macro orientation, chains and routing layers).
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit be78d50. Every bench run passes on
+it, and the benches reach 100% of its lines at both levels. From here on an
+RTL change needs a reason from a report, a review or a failing test, and the
+coverage check runs in CI with the bench.
+
 Open points
 -----------
 
@@ -738,13 +755,10 @@ settled by a run:
 * A slice picked by two channels in one cycle accepts one of them, and the
   other channel grants nothing in that cycle. Whether the behavioural
   estimate includes this loss is not recorded.
-* ``random_hash`` fails only below 40%, so it passes well short of the
-  estimate of 93 to 95%. Its figure must be compared with the estimate by
-  hand.
-* No run fills all 512 descriptor slots of a slice, so the rule that closes
-  ``l2_ready`` when free slots run short is not exercised by the bench.
-* Slice 7's L2 pins must lie west of the keep-out, which needs its west 9 um
-  (8 um of pins and a track) clear of it. With the die rule above that holds
-  only for a slice at least 54 um wide, and the estimate gives about 51 um.
-  The floorplan stops with an error in that case, so the first synthesis
-  decides whether the shape rule or the pin span must change.
+* ``random_hash`` measures 77.3% of the channel capacity with random
+  channels at full offered load, against the behavioural estimate of 93 to
+  95%. The gap has not been traced; refusals, reservations and one offer per
+  slice per cycle all cost some of it.
+* A port that interleaves more rows of one bank than ``OPEN_ROWS`` takes
+  about one request in 7.5 cycles (``five_rows``: 13.3%), because a new row
+  waits until a group of the bank is granted and frees its entry.

@@ -40,6 +40,8 @@ come from commit dd72d49 unless a row says otherwise.
 | DRC and router violations | none | slice 0 and 0 | slice-signoff-3 |
 | power-down simulation, clamp check, BIST on the final netlist | pass | on placed netlists: BIST, scan and power-down pass; the clamp check fails (buffers between slice outputs and clamps) | scripts/README.rst |
 
+The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*).
+
 Closed: the specification and its review, the protocol models, the RTL of
 both levels, the testbench (all twelve runs pass; coverage 100% of lines),
 constraints of every mode, placement of both levels, and every sign-off
@@ -53,7 +55,7 @@ The test command, which CI runs, is
 
     make -k ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the slice flow
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the slice flow
 through detailed placement with the equivalence check of the placed netlist
 against the RTL, the early sign-off of both levels, and the floorplan check.
 
