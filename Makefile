@@ -6,13 +6,16 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci bench mutants early check-floorplan model signoff signoff-slice signoff-top
+.PHONY: all ci bench bench-slice mutants early check-floorplan model signoff signoff-slice signoff-top
 
 all: slice top
 
 # Specification and bench
 bench:
 	$(SIGNOFF) run signoff/morlaix.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-morlaix
+
+bench-slice:
+	$(SIGNOFF) run signoff/morlaix_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench-morlaix_slice
 
 mutants:
 	$(SIGNOFF) run signoff/morlaix.toml --only mutants --out $(SIGNOFF_OUT)/mutants-morlaix
@@ -29,7 +32,7 @@ early: slice-place-detail top-synth
 check-floorplan: slice-check
 
 # Continuous integration
-ci: bench slice-equivalence early check-floorplan
+ci: bench bench-slice slice-equivalence early check-floorplan
 
 # Full sign-off of both levels, slice first
 signoff-slice: slice-final
