@@ -230,6 +230,21 @@ module morlaix_slice #(
   );
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the slice's reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_mp) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the walk windows
   // A walk of length L started in cycle n reads in cycles n to n+L-1, and
   // the top's slice window puts the next start in n+L or later.
@@ -246,7 +261,7 @@ module morlaix_slice #(
   end
 
   always @(posedge clk_mp) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant_valid && reads_left != 5'd0)) else $error("walk_start with %0d reads of the previous walk left", reads_left);
     end
   end

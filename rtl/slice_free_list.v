@@ -150,8 +150,23 @@ module slice_free_list (
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the slice's reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(alloc_take && !alloc_valid)) else $error("alloc_take without alloc_valid");
     end
   end

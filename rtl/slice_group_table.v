@@ -390,6 +390,21 @@ module slice_group_table #(
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the slice's reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam [31:0] LAST_ENTRY = ENTRIES - 1;
 
   reg [1:0] grant_state;
@@ -410,7 +425,7 @@ module slice_group_table #(
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant_valid && ({25'd0, grant_entry} > LAST_ENTRY || grant_state != OFFERED))) else $error("grant of group %0d, which is not offered", grant_entry);
       assert (!(refuse_valid && ({25'd0, refuse_entry} > LAST_ENTRY || refuse_state != OFFERED))) else $error("refusal of group %0d, which is not offered", refuse_entry);
       assert (!(offer_valid && offer_state != RELEASED)) else $error("offer of group %0d, which is not released", offer_entry);

@@ -67,8 +67,23 @@ module slice_stream_detector (
   endgenerate
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the slice's reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(lookup_valid && (least_recent & (least_recent - 1'b1)) != 0)) else $error("two least recent stream entries");
       assert (!(lookup_valid && least_recent == 0)) else $error("no least recent stream entry");
     end

@@ -121,8 +121,23 @@ module slice_walker (
   assign free_index = read_index;
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the slice's reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(walk_start && read_more)) else $error("walk_start before the last read of the previous walk");
       assert (!(walk_start && walk_len == 5'd0)) else $error("walk_start with walk_len 0");
     end
