@@ -24,7 +24,11 @@ foreach library $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design morlaix
+link_design -hier morlaix
+
+# Read the constraints as after the clock tree
+# The port budgets then count from the mean clock arrival, as at sign-off.
+set ::clock_tree_built 1
 read_sdc constraints/morlaix.sdc
 
 # Read the parasitics of each level

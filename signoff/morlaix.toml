@@ -54,6 +54,41 @@ sdc = ["constraints/morlaix.sdc"]
 name = "off"
 sdc = ["constraints/morlaix.sdc"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_mp_n"]
+to = ["u_reset_sync_mp.u_first", "u_reset_sync_mp.u_second"]
+reason = "clk_mp reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_sync_reg.u_first", "u_reset_sync_reg.u_second"]
+reason = "clk_reg reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_mp_n", "rst_reg_n"]
+reason = "reset is asserted asynchronously through the synchronizer's set and clear pins and reaches every register's synchronous reset; it stays asserted until the synchronized release, so a register that samples the assertion late settles in reset one cycle later"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.load_ack", "u_config.need_config", "u_config.send_ack", "u_config.status", "u_power_sequencer.off_ack", "u_register_block.load_req", "u_register_block.off_request", "u_register_block.send_req", "u_register_block.switch_good"]
+reason = "handshake requests and acknowledges, power levels and status bits, each a level from a register through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.shadow"]
+to = ["u_config.target", "u_config.pending"]
+reason = "the configuration is held stable while the four-phase send request is high, and the clk_mp side captures it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.target"]
+to = ["u_register_block.shadow"]
+reason = "the clk_mp configuration is held stable during the load-back handshake, and the register block captures it only after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
