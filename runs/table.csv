@@ -5,3 +5,4 @@ place-1,2026-12-20,96f1ba7,morlaix,detailed placement,28.3,0,-6.7,,,,22257,runs/
 slice-signoff-1,2026-12-20,cb013de,morlaix_slice,sign-off,4.6,0,-10.5,0,0,4363,26805,runs/slice-signoff-1.rst
 mutants-1,2026-12-20,a3f9e9f,morlaix,mutants,,,,,,,,runs/mutants-1.rst
 slice-signoff-3,2026-12-20,cb013de,morlaix_slice,sign-off,0.6,0,1.6,0,0,4338,26805,runs/slice-signoff-3.rst
+checks-final-1,2026-12-20,,both,own checks,53,,24,,,,,runs/checks-final-1.rst
