@@ -127,7 +127,7 @@ slice-gds: slice-6-final
 slice-final-picture: slice-6-final
 	@$(RUN_STAGE) $(SLICE) final_picture "$(SLICE)/reports/6_final.png" \
 	  "$(SLICE)/6_final.def flow/picture.tcl" \
-	  env $(SLICE_ENV) STAGE=6_final PICTURE_WIDTH=1200 $(VIEWER_RUN) flow/picture.tcl
+	  env $(SLICE_ENV) STAGE=6_final PICTURE_SIZE=1200 $(VIEWER_RUN) flow/picture.tcl
 
 slice-final: slice-gds slice-views slice-final-picture
 
@@ -281,6 +281,14 @@ top-gds: top-6-final slice-gds
 top-final-picture: top-6-final
 	@$(RUN_STAGE) $(TOP) final_picture "$(TOP)/reports/6_final.png" \
 	  "$(TOP)/6_final.def flow/picture.tcl" \
-	  env $(TOP_ENV) STAGE=6_final PICTURE_WIDTH=1200 $(VIEWER_RUN) flow/picture.tcl
+	  env $(TOP_ENV) STAGE=6_final PICTURE_SIZE=1200 $(VIEWER_RUN) flow/picture.tcl
 
 top-final: top-gds top-final-picture
+
+# Supply drop of the top from its bumps, each slice charged with the power of
+# its own sign-off run
+.PHONY: top-supply-drop
+top-supply-drop: top-6-final
+	@$(RUN_STAGE) $(TOP) supply_drop "$(TOP)/reports/supply_drop.VDD_SW.csv" \
+	  "$(TOP)/6_final.odb power/bumps.csv build/signoff/morlaix_slice/report.json flow/top/supply_drop.tcl" \
+	  env $(TOP_LATE_ENV) STAGE=6_final $(PNR_RUN) flow/top/supply_drop.tcl

@@ -35,11 +35,22 @@ foreach net [$block getNets] {
 }
 
 # Draw
-# A picture for the documents is drawn at a set width in pixels, which keeps
-# the file small; otherwise at 0.1 um a pixel.
+# A picture for the documents is drawn without fillers and at most
+# PICTURE_SIZE pixels along its longer side, which keeps the file small;
+# otherwise at 0.1 um a pixel.
 file mkdir $build/reports
-if {[info exists ::env(PICTURE_WIDTH)]} {
-  save_image -width $::env(PICTURE_WIDTH) $build/reports/$stage.png
+if {[info exists ::env(PICTURE_SIZE)]} {
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set die [$block getDieArea]
+  set width $::env(PICTURE_SIZE)
+  if {[$die dy] > [$die dx]} {
+    set width [expr {round($width * double([$die dx]) / [$die dy])}]
+  }
+  save_image -width $width $build/reports/$stage.png
 } else {
   save_image -resolution 0.1 $build/reports/$stage.png
 }

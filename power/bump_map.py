@@ -10,10 +10,10 @@ PITCH = 50.0
 PAD = 16.0
 EDGE = PAD / 2
 
-# Each bump column carries one M9 strap of every supply, VDD_SW on the
-# column's centre line and the others 4 um to either side, so that every bump
+# Each bump column carries one 2 um M9 strap of every supply, VDD_SW on the
+# column's centre line and the others 3 um to either side, so that every bump
 # lands on a strap of its own net under its pad.
-STRAP_OFFSET = {"VDD": -4.0, "VDD_SW": 0.0, "VSS": 4.0}
+STRAP_OFFSET = {"VDD": -3.0, "VDD_SW": 0.0, "VSS": 3.0}
 SOURCE_POINTS = 5
 SOURCE_SPAN = 12.0
 
@@ -68,6 +68,7 @@ def write_bumps(args):
     x0 = die[0] + (width - (columns - 1) * PITCH) / 2
     y0 = die[1] + (height - (rows - 1) * PITCH) / 2
 
+    slice_row = min(box[2] for box in slices[:7])
     bumps = []
     for row in range(rows):
         for column in range(columns):
@@ -76,10 +77,14 @@ def write_bumps(args):
             pad = (x - EDGE, y - EDGE, x + EDGE, y + EDGE)
             if pad[2] > keepout[0] and pad[3] > keepout[1]:
                 continue
-            # Supply and ground alternate like a chessboard.
+            # Supply and ground alternate like a chessboard. The top's own
+            # cells draw a few per cent of the slices' power, so VDD keeps
+            # only the south band under the slices' row; every supply bump
+            # level with the slices, channels included, and over slice 7
+            # is VDD_SW.
             if (row + column) % 2:
                 net = "VSS"
-            elif any(inside(x, y, box[1:]) for box in slices):
+            elif y >= slice_row or any(inside(x, y, box[1:]) for box in slices):
                 net = "VDD_SW"
             else:
                 net = "VDD"

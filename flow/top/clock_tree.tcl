@@ -9,6 +9,26 @@ load_stage 3_4_place_detail
 # Every port that switches meets a buffer of its own.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+
+# Buffer the inputs that buffer_ports passed over
+# It takes a buffer that placement repair left on a port for the port's own,
+# as on rst_reg_n, and later repair removed that one again. So every input
+# but the clocks ends on exactly one buffer here, which is kept with
+# set_dont_touch.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk_mp clk_reg}} continue
+  set net [[ord::get_db_block] findNet $name]
+  set loads [$net getITerms]
+  set load_master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] != 1 || ![string match BUF* [$load_master getName]]} {
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name input_$name -net_name input_net_$name
+    puts "buffered input $name"
+  }
+  set port_buffer [[lindex [[[ord::get_db_block] findNet $name] getITerms] 0] getInst]
+  set_dont_touch [get_cells [$port_buffer getName]]
+}
 detailed_placement
 
 # Build the trees
