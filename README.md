@@ -8,46 +8,56 @@ stack. The block is built in ASAP7 for 900 MHz at the slow corner, with its
 eight request slices (`morlaix_slice`, hardened once and placed eight times)
 on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
-![Top level after detailed placement](doc/images/morlaix.png)
+![Top level after routing](doc/images/morlaix.png)
 
-The top level after detailed placement (run place-1): seven slices in the
-north row, slice 7 under the north-east keep-out, and the top's logic in the
-south band.
+The top level after routing (run top-signoff-2): seven slices in the north
+row, slice 7 under the north-east keep-out, and the top's logic in the south
+band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
+pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
+and `top-final-picture`).
 
 ## Status
 
-The design is **not signed off**. The slice has been through the whole
-sign-off command: every check passes except the mutant score of its own draw
-(19 of 30 caught, 26 needed) and the record of its figures, which follows a
-passing run (run slice-signoff-3). The top is placed on its floorplan and
-meets setup at the slow corner with ideal clocks (run place-1); its clock
-tree, routing and whole sign-off run are the next work. The figures below
-come from commit dd72d49 unless a row says otherwise.
+The design is **not signed off**. Both levels are routed and have been
+through the whole sign-off command. The slice passes every check except the
+mutant score of its own draw (19 of 30 caught, 26 needed) and the record of
+its figures (run slice-signoff-3). The top passes setup and hold in every
+mode and corner, the clock, electrical, crossing, routing, grid, power, LVS
+and equivalence checks, and misses the static-drop limit of its share
+(run top-signoff-2); it also stays open while the slice is open. The
+project's own checks pass on the routed netlists except the clamp check,
+which found repair buffers between slice outputs and their clamps (run
+checks-final-1). The figures below come from commit 60264b0 unless a row
+says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps (routed, extracted); top +28.3 ps (placed, ideal clocks) | slice-signoff-3, place-1 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps at FF; top not yet measured | slice-signoff-3 |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +135.9 ps; flat across the hierarchy +53 ps | slice-signoff-3, top-signoff-2, checks-final-1 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +12.0 ps; flat +3 ps (FF) | slice-signoff-3, top-signoff-2, checks-final-1 |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-3, top-signoff-2 |
 | throughput, workload run | at least 90% | 96.4% | bench (workload) |
 | slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-3 |
 | top cells of its own | planned 14,000 | 22,257 synthesized | place-1 |
 | slice utilization | 53% | 55.8% | slice-signoff-3 |
-| SLVT share per level | at most 28% | slice 3.2%, top 14.2% | place-1 |
+| SLVT share per level | at most 28% | slice 5.8%, top 14.2% | checks-final-1, place-1 |
 | channels between slices | at most 12 um | 11.88 um | place-1 |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | placement and routing blockages in place, no cell or wire inside | place-1 |
-| static IR drop at 1.25 x peak power | 3% per rail (slice 0.8%, top 1.6% at peak) | slice 0.26%; top not yet measured | slice-signoff-3 |
-| slice clock skew and clock-pin slew | 60 ps slew at TT | skew 11.9 ps, slew 31.4 ps | slice-signoff-3 |
-| DRC and router violations | none | slice 0 and 0 | slice-signoff-3 |
-| power-down simulation, clamp check, BIST on the final netlist | pass | on placed netlists: BIST, scan and power-down pass; the clamp check fails (buffers between slice outputs and clamps) | scripts/README.rst |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | place-1 |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 3.09%, VSS 2.30% (missed) | slice-signoff-3, top-signoff-2 |
+| slice clock skew and clock-pin slew | slew 60 ps at TT | skew 11.9 ps, slew 31.4 ps | slice-signoff-3 |
+| DRC and router violations | none | slice 0 and 0; top router 0 | slice-signoff-3, top-signoff-2 |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-1 |
+| BIST from the register port on the final netlists | no fail | pass | checks-final-1 |
+| every VDD_SW-to-VDD crossing passes a clamp | 976 of 976 | 544 of 976 reach their clamp first (missed) | checks-final-1 |
 
-The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*).
+The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*); the
+only later RTL change adds a simulation-only guard to the slice's
+assertions, which a failing gate-level run called for.
 
 Closed: the specification and its review, the protocol models, the RTL of
 both levels, the testbench (all twelve runs pass; coverage 100% of lines),
-constraints of every mode, placement of both levels, and every sign-off
-check of the slice but two. Open: the slice's mutant score, the top's clock
-tree, routing, GDS and whole sign-off run, the project's own checks on the
-final netlists, and the items in `signoff/pending`.
+constraints of every mode, the slice's layout, and the top's timing. Open:
+the slice's mutant score, the top's static drop, the placement of the clamps
+under their slices, and the items in `signoff/pending`.
 
 ## Using the repository
 
