@@ -14,3 +14,15 @@ checked), a same-cycle grant that clears a same-row wait bit, and a clock
 gate's test pin. The interface now states a lone request's release window and
 the BIST duration, so that the bench can check them, and the bench is being
 extended from the specification.
+
+mutants-2
+---------
+
+With the bench of commit 16557e6, which checks each lone group's release
+window, uses every key bit in the hash masks and opens same-row groups while
+older ones are granted, the top's draw caught 26 of 30 mutants over all
+modules and 20 of 20 in control logic, and the check passed. The slice's own
+draw caught 19 of 30 (run slice-signoff-3); its survivors are in the group
+table's oldest-group choice, the stream detector's replacement order, the
+refusal deferral, the free list after a reset, and BIST faults that need a
+faulty memory, which the bench cannot make.
