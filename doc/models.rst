@@ -178,3 +178,9 @@ What the models leave out
   five minutes, and the pipeline model has one bank and no order check.
 * ``BATCH.max`` changes under traffic, hash-mask changes, power states,
   resets and memory BIST.
+* The offer rules that came after the models were written. Both models
+  offer a bank's groups one at a time in opening order; the design now keeps
+  order per row, so that several groups of one bank can wait in the top,
+  and the top keeps a refusal record per slot and reserves a slice for a
+  batch that has waited long. None of these three rules is in the models
+  yet, so the models' results speak for the earlier offer rule only.
