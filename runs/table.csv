@@ -6,5 +6,5 @@ slice-signoff-1,2026-12-20,cb013de,morlaix_slice,sign-off,4.6,0,-10.5,0,0,4363,2
 mutants-1,2026-12-20,a3f9e9f,morlaix,mutants,,,,,,,,runs/mutants-1.rst
 slice-signoff-3,2026-12-20,cb013de,morlaix_slice,sign-off,0.6,0,1.6,0,0,4338,26805,runs/slice-signoff-3.rst
 checks-final-1,2026-12-20,,both,own checks,53,,24,,,,,runs/checks-final-1.rst
-top-signoff-2,2026-12-20,60264b0,morlaix,sign-off,135.9,0,12.0,0,,,22257,runs/top-signoff-2.rst
+top-signoff-2,2026-12-20,60264b0,morlaix,sign-off,88.7,0,10.1,0,74848,,22488,runs/top-signoff-2.rst
 mutants-2,2026-12-20,16557e6,morlaix,mutants,,,,,,,,runs/mutants-1.rst

@@ -29,12 +29,12 @@ crossing unlisted; its log was replaced by this run's.
    * - unlisted crossings
      - 3,931
      - 0
-   * - setup slack, SS, func (ps)
+   * - worst setup slack, every mode and corner (ps)
      -
-     - +135.9
-   * - hold slack, FF (ps)
+     - +88.7
+   * - worst hold slack, every mode and corner (ps)
      -
-     - +12.0
+     - +10.1
 
 Passed in top-signoff-2: lock, size, structure, design, equivalence, rtl,
 crossings, placement, grid, macros, parasitics, electrical, slack (63 items:
@@ -57,6 +57,17 @@ bumps over slice 7 and wider M8 straps over the slice centres.
 This run read the testbench of the working tree while it was being extended,
 and one run of it (``age``) failed there, so bench, gatesim, coverage and
 mutants of this run do not judge the committed bench; the committed bench
-passes all twelve runs and the top's mutant bars (run mutants-2). The DRC
-group had not finished when these notes were written, and ``levels`` waits
-for the slice.
+passes all twelve runs and the top's mutant bars (run mutants-2).
+
+.. code-block:: text
+
+   FAIL  drc     fail rule/V6.S.1-2-3: 74848 of 'Min. spacing between V6 : 45nm'
+                 at (239.01, 24.84) in morlaix ... stock blocks have none
+   FAIL  levels  fail morlaix_slice: build/signoff/morlaix_slice/report.json says
+                 FAIL, but changed since: rtl/slice_free_list.v, ...
+
+The V6 markers lie in the grid's via arrays between the new M6 and M7
+straps, whose cuts stand closer than the deck allows; the grid's M6 to M7
+connection needs the wider cut pitch. ``levels`` fails because the slice's
+RTL changed after its run (the simulation-only assertion guard) and because
+the slice itself is still open.

@@ -23,8 +23,8 @@ through the whole sign-off command. The slice passes every check except the
 mutant score of its own draw (19 of 30 caught, 26 needed) and the record of
 its figures (run slice-signoff-3). The top passes setup and hold in every
 mode and corner, the clock, electrical, crossing, routing, grid, power, LVS
-and equivalence checks, and misses the static-drop limit of its share
-(run top-signoff-2); it also stays open while the slice is open. The
+and equivalence checks, and misses the static-drop limit of its share and
+the DRC rule on V6 spacing in its grid's via arrays (run top-signoff-2); it also stays open while the slice is open. The
 project's own checks pass on the routed netlists except the clamp check,
 which found repair buffers between slice outputs and their clamps (run
 checks-final-1). The figures below come from commit 60264b0 unless a row
@@ -32,8 +32,8 @@ says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +135.9 ps; flat across the hierarchy +53 ps | slice-signoff-3, top-signoff-2, checks-final-1 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +12.0 ps; flat +3 ps (FF) | slice-signoff-3, top-signoff-2, checks-final-1 |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +88.7 ps; flat across the hierarchy +53 ps | slice-signoff-3, top-signoff-2, checks-final-1 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +10.1 ps; flat +3 ps (FF) | slice-signoff-3, top-signoff-2, checks-final-1 |
 | modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-3, top-signoff-2 |
 | throughput, workload run | at least 90% | 96.4% | bench (workload) |
 | slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-3 |
@@ -44,7 +44,7 @@ says otherwise.
 | north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | place-1 |
 | static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 3.09%, VSS 2.30% (missed) | slice-signoff-3, top-signoff-2 |
 | slice clock skew and clock-pin slew | slew 60 ps at TT | skew 11.9 ps, slew 31.4 ps | slice-signoff-3 |
-| DRC and router violations | none | slice 0 and 0; top router 0 | slice-signoff-3, top-signoff-2 |
+| DRC and router violations | none | slice 0 and 0; top router 0, DRC 74,848 V6 spacing markers in the grid's vias (missed) | slice-signoff-3, top-signoff-2 |
 | power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-1 |
 | BIST from the register port on the final netlists | no fail | pass | checks-final-1 |
 | every VDD_SW-to-VDD crossing passes a clamp | 976 of 976 | 544 of 976 reach their clamp first (missed) | checks-final-1 |
@@ -56,7 +56,7 @@ assertions, which a failing gate-level run called for.
 Closed: the specification and its review, the protocol models, the RTL of
 both levels, the testbench (all twelve runs pass; coverage 100% of lines),
 constraints of every mode, the slice's layout, and the top's timing. Open:
-the slice's mutant score, the top's static drop, the placement of the clamps
+the slice's mutant score, the top's static drop and grid vias, the placement of the clamps
 under their slices, and the items in `signoff/pending`.
 
 ## Using the repository
