@@ -74,8 +74,12 @@ foreach shift {0.0 12.5 25.0 37.5} {
     -offset [expr {$m9_offset + $shift}] -nets {VDD VDD_SW VSS}
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
+
+# The via stacks from the M2 rails to M7 take the same 0.078 um cut pitch as
+# the slice connections below; at their own 34 nm the V6 cuts broke the
+# deck's 45 nm spacing (V6.S.1-2-3) 74,848 times.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 
 # Vias between M8 and M9 stand 0.114 um apart, or the GDS wires break the
 # spacing rule.
