@@ -199,8 +199,8 @@ runs, not here.
        grants only batches that end by the time the slice is free. A
        stored batch is then granted within 88 cycles, 433 behind other
        reservations.
-     - ``age`` (out-of-phase channels) and the matcher's reservation
-       assertions
+     - ``random_hash`` (two channels keep slice 0 busy out of phase) and
+       the matcher's reservation assertions
    * - O2
      - Slot (0,c) is granted every 48 cycles and the oldest group Y is
        offered again every 3 cycles. In the cycle after the slot empties a
@@ -229,7 +229,9 @@ runs, not here.
        board removes VDD_SW.
      - medium
      - The sequencer acts on a power level only after 4 stable cycles.
-     - ``reg_reset`` (reset while off)
+     - ``power`` (``clk_reg`` reset while off); the bench cannot make the two
+       synchronizers resolve a cycle apart, so the filter itself is
+       untested
    * - O5
      - ``rst_mp_n`` falls just after a clock edge. ``l2_ready`` is a
        synchronously reset register, so it stays high until the next edge
@@ -263,7 +265,7 @@ runs, not here.
      - Order is kept per row, not per bank: a group is offered once every
        older group of its row is granted, so one bank can have groups
        waiting for several channels.
-     - ``limits`` (one channel's credits frozen)
+     - ``random`` (one channel's credits frozen)
    * - O9
      - Slice 7's L2 pins must lie west of the keep-out, and at the
        estimated slice width only 6 um of its north edge is clear.
