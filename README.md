@@ -65,14 +65,18 @@ The test command, which CI runs, is
 
     make -k ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the slice flow
-through detailed placement with the equivalence check of the placed netlist
-against the RTL, the early sign-off of both levels, and the floorplan check.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+of both levels, the slice flow through detailed placement with the
+equivalence check of the placed netlist against the RTL, the early sign-off
+of both levels (which takes the slice through routing for its views), and
+the floorplan check. From a clean checkout it took 22 minutes.
 
 | command | what it does |
 |---|---|
 | `make ci` | the CI run above |
 | `make slice`, `make top` | the flow of each level through detailed placement, skipping stages whose inputs are unchanged |
+| `make slice-final`, `make top-final` | each level through clock tree, routing, fill, GDS and (for the slice) its LEF and Liberty views |
+| `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
 | `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each |
