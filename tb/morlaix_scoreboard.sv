@@ -112,6 +112,13 @@ module morlaix_scoreboard
     return pending.num();
   endfunction
 
+  function automatic int outstanding_port(int port);
+    int count = 0;
+    foreach (pending[id])
+      if (pending[id].desc[58:56] == port[2:0]) count++;
+    return count;
+  endfunction
+
   // Record a transfer on an L2 port
   task automatic accept(int port, logic [63:0] desc);
     entry_t entry;

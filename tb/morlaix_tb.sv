@@ -1006,6 +1006,7 @@ module morlaix_tb;
     row_stream_case();
     stop_traffic();
     refusal_case();
+    deferral_case();
   endtask
 
   // Each port sends 24 requests to one row of each bank in turn, at random
@@ -1058,6 +1059,77 @@ module morlaix_tb;
     $display("test: old group waited %0d cycles, bound %0d", sb.watch_latency, bound);
     if (sb.watch_latency < 0 || sb.watch_latency > bound)
       fail($sformatf("old group refused past the bound: waited %0d cycles, bound %0d", sb.watch_latency, bound));
+    write_masks(masks_of(reset_regs()));
+  endtask
+
+  // Slice 0 holds full groups for a channel whose credits are frozen, one
+  // in each bank but 3 and 14. One of them is stored in the top and the
+  // others are refused in turn. Banks 3 and 14 then each hold such a group
+  // in their second place and a younger full group for a free channel in
+  // the first. After a refusal the bank's next offer goes to the younger
+  // group, which must leave within DEFER_BOUND cycles of its first request.
+  localparam int DEFER_BOUND = 60;
+
+  task automatic deferral_case();
+    localparam int STUCK = 4;
+    int banks[2] = '{3, 14};
+    logic [39:0] first;
+    logic [39:0] refused;
+    logic [39:0] young;
+
+    $display("test: a refused group and a younger ready group in one bank");
+    wait_delivered(3000, "before the deferral case");
+    write_register(REG_BATCH, 32'd3);
+    write_masks(high_masks());
+    channels.latency = 1;
+    while (channels.total_held() != 0) @(negedge clk_mp);
+    sb.suspend_bound();
+    sb.probe_on = 1'b1;
+    channels.frozen_channel[STUCK] = 1'b1;
+
+    // Spend the credits of the frozen channel from port 7
+    for (int i = 0; i < channels.limit + 6; i++)
+      port_queue[7].push_back({1'b1, 4'hF, 19'd0, line_for(STUCK, 16'h7800 + i / 3, 0, i % 3)});
+    port_mode[7] = MODE_QUEUE;
+    valid_pct[7] = 100;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+
+    // Fill one group for the frozen channel in each other bank
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (bank == 3 || bank == 14) continue;
+      for (int i = 0; i < 3; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, line_for(STUCK, 16'h0B00 + bank, bank, i)});
+    end
+    port_mode[0] = MODE_QUEUE;
+    valid_pct[0] = 100;
+    wait_cycles(100);
+
+    foreach (banks[b]) begin
+      first = line_for(1, 16'h0C00 + banks[b], banks[b], 0);
+      refused = line_for(STUCK, 16'h0C10 + banks[b], banks[b], 0);
+      young = line_for(2, 16'h0C20 + banks[b], banks[b], 0);
+
+      // Open a group in place 0, then the refused one in place 1
+      port_queue[0].push_back({1'b1, 4'hF, 19'd0, first});
+      for (int i = 0; i < 3; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, refused + 40'(i)});
+      for (int i = 1; i < 3; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, first + 40'(i)});
+      wait_cycles(80);
+
+      // The younger group takes place 0 once the first has left
+      for (int i = 0; i < 3; i++) port_queue[0].push_back({1'b1, 4'hF, 19'd0, young + 40'(i)});
+      wait_cycles(300);
+      check_batch(first, 3, 0, 200, $sformatf("bank %0d, group in place 0", banks[b]));
+      check_batch(young, 3, 0, DEFER_BOUND, $sformatf("bank %0d, younger group beside a refused one", banks[b]));
+      if (sb.probe_latency.exists(young))
+        $display("test: bank %0d: younger group left %0d cycles after its first request", banks[b], sb.probe_latency[young]);
+      if (sb.probe_cycle.exists(refused)) fail($sformatf("bank %0d: group for frozen channel %0d left", banks[b], STUCK));
+    end
+
+    channels.frozen_channel[STUCK] = 1'b0;
+    wait_delivered(3000, "deferral");
+    stop_traffic();
+    clear_probes();
+    sb.resume_bound();
     write_masks(masks_of(reset_regs()));
   endtask
 
@@ -1142,8 +1214,8 @@ module morlaix_tb;
       low[c] = 1 << 20;
       high[c] = -1;
     end
-    for (int p = 0; p < 8; p++) begin
-      for (int slot = 0; slot < 48; slot++) begin
+    for (int p = 0; p < port_count; p++) begin
+      for (int slot = 0; slot < 3 * bank_count; slot++) begin
         check_batch(pairs[p][slot], 2, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12,
                     $sformatf("port %0d, bank %0d, place %0d", p, slot % 16, slot / 16));
         if (sb.probe_latency.exists(pairs[p][slot])) begin
@@ -1163,8 +1235,8 @@ module morlaix_tb;
                        c, low[c], high[c], low[0]));
 
     // Send groups that fill to BATCH.max, each bank once
-    for (int slot = 0; slot < 16; slot++) begin
-      for (int p = 0; p < 8; p++) begin
+    for (int slot = 0; slot < bank_count; slot++) begin
+      for (int p = 0; p < port_count; p++) begin
         triples[p][slot] = line_on(32'h0050_0000 + 32'(p) * 32'h2000 + 32'(slot) * 32'h40, slot, 3, (p + slot) % 8);
         for (int i = 0; i < 3; i++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, triples[p][slot] + 40'(i)});
       end
@@ -1173,13 +1245,13 @@ module morlaix_tb;
     wait_delivered(RANDOM_LIMIT + 400, "full groups");
 
     // A full group leaves before any age limit could release it
-    for (int p = 0; p < 8; p++)
-      for (int slot = 0; slot < 16; slot++)
+    for (int p = 0; p < port_count; p++)
+      for (int slot = 0; slot < bank_count; slot++)
         check_batch(triples[p][slot], 3, 0, RANDOM_LIMIT, $sformatf("port %0d, bank %0d, full group", p, slot));
 
     // Send one stream group per port: the line after the last of a bank
     // opens the next row in bank 0
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       for (int r = 0; r < 4096; r++) begin
         line = {32'h0060_0000 + 32'(p) * 32'h2000 + 32'(r), 4'hF, 4'hF};
         if (channel_of(line[39:4], sb.masks) == 3'(p) && channel_of(line[39:4] + 36'd1, sb.masks) == 3'(p)) break;
@@ -1189,7 +1261,7 @@ module morlaix_tb;
       port_queue[p].push_back({1'b1, 4'hF, 19'd0, line + 40'd1});
     end
     wait_delivered(STREAM_LIMIT + 400, "stream groups");
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       check_batch(streams[p], 1, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12, $sformatf("port %0d, random group", p));
       check_batch(streams[p] + 40'd1, 1, STREAM_LIMIT + 8, STREAM_LIMIT + 12, $sformatf("port %0d, stream group", p));
     end
@@ -1199,6 +1271,217 @@ module morlaix_tb;
     sb.probe_latency.delete();
     sb.probe_channel.delete();
     write_register(REG_BATCH, 32'd16);
+  endtask
+
+  // Keep the bounds of the check loops in variables. The simulator unrolls
+  // a loop with constant bounds and copies every task called in it, which
+  // made the testbench too large to compile in reasonable time.
+  int port_count = 8;
+  int bank_count = 16;
+
+  // A head ends a bank below 15, so the line after it opens a group of its
+  // own in the next bank of the same row. The head hashes to the given
+  // channel, and the next line to that channel changed only by the step to
+  // the next bank, so ports on distinct channels stay on distinct channels.
+  function automatic logic [39:0] head_on(logic [31:0] row_base, int bank, int channel);
+    logic [39:0] line;
+    logic [2:0] next_channel;
+    next_channel = channel[2:0] ^ channel_of(36'(bank % 16) ^ 36'((bank + 1) % 16), sb.masks);
+    for (int r = 0; r < 4096; r++) begin
+      line = {row_base + 32'(r), 4'(bank), 4'hF};
+      if (channel_of(line[39:4], sb.masks) == channel[2:0] && channel_of(line[39:4] + 36'd1, sb.masks) == next_channel)
+        return line;
+    end
+    errors++;
+    $display("error: no head above %08h hashes to channel %0d", row_base, channel);
+    return line;
+  endfunction
+
+  // Sixteen heads fill the stream table of each slice, then a seventeenth
+  // replaces the least recently used entry. The line after each head then
+  // opens a stream group, except after the first head. Hits do not replace
+  // entries, so every other head is followed before the first.
+  task automatic stream_table_case();
+    logic [39:0] heads[8][17];
+    logic [39:0] line;
+    int head_of[18];
+    bit stream[18];
+
+    $display("test: stream table, sixteen heads and a seventeenth");
+    sb.probe_on = 1'b1;
+    for (int k = 0; k <= bank_count; k++)
+      for (int p = 0; p < port_count; p++)
+        heads[p][k] = head_on(32'h0068_0000 + 32'(p) * 32'h2000 + 32'(k) * 32'h40, k % 15, (p + k) % 8);
+
+    // Send the sixteen heads
+    for (int k = 0; k < bank_count; k++) begin
+      for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, heads[p][k]});
+      wait_cycles(6);
+    end
+    wait_delivered(RANDOM_LIMIT + 400, "stream heads");
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < bank_count; k++)
+        check_batch(heads[p][k], 1, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12, $sformatf("port %0d, head %0d", p, k));
+
+    // Send the seventeenth head, then the line after each head
+    head_of[0] = 16;
+    stream[0] = 1'b0;
+    for (int step = 1; step < 16; step++) begin
+      head_of[step] = step;
+      stream[step] = 1'b1;
+    end
+    head_of[16] = 16;
+    stream[16] = 1'b1;
+    head_of[17] = 0;
+    stream[17] = 1'b0;
+    for (int step = 0; step < bank_count + 2; step++) begin
+      for (int p = 0; p < port_count; p++) begin
+        line = heads[p][head_of[step]] + ((step == 0) ? 40'd0 : 40'd1);
+        port_queue[p].push_back({1'b1, 4'hF, 19'd0, line});
+      end
+      wait_cycles(6);
+    end
+    wait_delivered(STREAM_LIMIT + 400, "lines after the heads");
+    for (int p = 0; p < port_count; p++) begin
+      for (int step = 0; step < bank_count + 2; step++) begin
+        line = heads[p][head_of[step]] + ((step == 0) ? 40'd0 : 40'd1);
+        if (stream[step])
+          check_batch(line, 1, STREAM_LIMIT + 8, STREAM_LIMIT + 12, $sformatf("port %0d, stream after head %0d", p, head_of[step]));
+        else
+          check_batch(line, 1, RANDOM_LIMIT + 8, RANDOM_LIMIT + 12, $sformatf("port %0d, random group, step %0d", p, step));
+      end
+    end
+    clear_probes();
+  endtask
+
+  // Stream groups in every place of every slice. Three requests of a row
+  // fill a group that leaves at once, and the fourth, sent once that group
+  // is granted, continues the stream and opens a group in the same place.
+  // Earlier rounds hold the lower places of each bank, so round w places
+  // its stream groups in place w.
+  localparam int PLACE_STREAM_LIMIT = 1000;
+
+  task automatic stream_place_case();
+    logic [39:0] primers[8][48];
+
+    $display("test: stream groups in every place, AGE stream %0d, random %0d", PLACE_STREAM_LIMIT, RANDOM_LIMIT);
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, {6'd0, 10'(RANDOM_LIMIT), 6'd0, 10'(PLACE_STREAM_LIMIT)});
+    sb.probe_on = 1'b1;
+    for (int slot = 0; slot < 3 * bank_count; slot++) begin
+      for (int p = 0; p < port_count; p++) begin
+        primers[p][slot] = line_on(32'h0070_0000 + 32'(p) * 32'h2000 + 32'(slot) * 32'h40, slot % 16, 12, (p + slot) % 8);
+        for (int i = 0; i < 3; i++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, primers[p][slot] + 40'(i)});
+      end
+      wait_cycles(12);
+      for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b0, 4'hF, 19'd0, primers[p][slot] + 40'd3});
+      wait_cycles(2);
+    end
+    wait_delivered(PLACE_STREAM_LIMIT + 400, "stream groups in every place");
+    for (int p = 0; p < port_count; p++) begin
+      for (int slot = 0; slot < 3 * bank_count; slot++) begin
+        check_batch(primers[p][slot], 3, 0, RANDOM_LIMIT,
+                    $sformatf("port %0d, bank %0d, place %0d, full group", p, slot % 16, slot / 16));
+        check_batch(primers[p][slot] + 40'd3, 1, PLACE_STREAM_LIMIT + 8, PLACE_STREAM_LIMIT + 12,
+                    $sformatf("port %0d, bank %0d, place %0d, stream group", p, slot % 16, slot / 16));
+      end
+    end
+    clear_probes();
+  endtask
+
+  // A new row for a bank whose three places collect must release the
+  // oldest group of the bank at once, and only that one. In round r, bank
+  // B has its oldest group in place (B + r) % 3. Groups that fill to
+  // BATCH.max clear the places below it, and two younger groups then take
+  // the free places. The new rows follow bank by bank, each oldest group
+  // on a channel of its own in its step.
+  localparam int OLDEST_LIMIT = 600;
+  localparam int OLDEST_BOUND = 40;
+
+  task automatic oldest_case();
+    logic [39:0] rows[8][16][6];
+    int place;
+    int younger[2];
+    longint taken;
+    longint left;
+
+    $display("test: oldest group of a full bank in each place, AGE random %0d", OLDEST_LIMIT);
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, {6'd0, 10'(OLDEST_LIMIT), 6'd0, 10'(PLACE_STREAM_LIMIT)});
+    sb.probe_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < port_count; p++)
+        for (int bank = 0; bank < bank_count; bank++)
+          for (int i = 0; i < 6; i++)
+            rows[p][bank][i] = line_on(32'h0078_0000 + 32'(p) * 32'h2000 + 32'(round) * 32'h800 + 32'(bank) * 32'h80 +
+                                       32'(i) * 32'h10, bank, 0, (p + bank) % 8);
+
+      // Open rows 0 to 2, or 0 and 1 where the oldest is in place 1
+      for (int bank = 0; bank < bank_count; bank++) begin
+        place = (bank + round) % 3;
+        for (int i = 0; i < ((place == 1) ? 2 : 3); i++)
+          for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, rows[p][bank][i]});
+      end
+      wait_cycles(60);
+
+      // Fill the groups below the oldest so that they leave
+      for (int bank = 0; bank < bank_count; bank++) begin
+        place = (bank + round) % 3;
+        for (int i = 0; i < place; i++)
+          for (int k = 1; k < 3; k++)
+            for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, rows[p][bank][i] + 40'(k)});
+      end
+      wait_cycles(80);
+
+      // Open rows 3 and 4 in the free places
+      for (int bank = 0; bank < bank_count; bank++) begin
+        if ((bank + round) % 3 == 0) continue;
+        for (int i = 3; i < 5; i++)
+          for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, rows[p][bank][i]});
+      end
+      wait_cycles(60);
+
+      // Send row 5 to each bank in turn
+      for (int bank = 0; bank < bank_count; bank++) begin
+        for (int p = 0; p < port_count; p++) port_queue[p].push_back({1'b1, 4'hF, 19'd0, rows[p][bank][5]});
+        wait_cycles(12);
+      end
+      wait_delivered(OLDEST_LIMIT + 400, "oldest groups");
+
+      // Check that only the oldest group left with the new row
+      for (int p = 0; p < port_count; p++) begin
+        for (int bank = 0; bank < bank_count; bank++) begin
+          place = (bank + round) % 3;
+          for (int i = 0; i < place; i++)
+            check_batch(rows[p][bank][i], 3, 0, OLDEST_LIMIT, $sformatf("port %0d, bank %0d, full group", p, bank));
+          if (!sb.probe_cycle.exists(rows[p][bank][place]) || !sb.probe_cycle.exists(rows[p][bank][5])) begin
+            fail($sformatf("port %0d, bank %0d: oldest group or new row never left", p, bank));
+            continue;
+          end
+          taken = sb.probe_cycle[rows[p][bank][5]] - sb.probe_latency[rows[p][bank][5]];
+          left = sb.probe_cycle[rows[p][bank][place]];
+          if (left < taken || left > taken + OLDEST_BOUND)
+            fail($sformatf("port %0d, bank %0d: oldest group in place %0d left %0d cycles after the new row, bound %0d",
+                           p, bank, place, left - taken, OLDEST_BOUND));
+          younger = (place == 0) ? '{1, 2} : '{3, 4};
+          foreach (younger[j]) begin
+            if (sb.probe_latency.exists(rows[p][bank][younger[j]]) && sb.probe_latency[rows[p][bank][younger[j]]] < OLDEST_LIMIT)
+              fail($sformatf("port %0d, bank %0d: younger group left after %0d cycles, before its age limit of %0d",
+                             p, bank, sb.probe_latency[rows[p][bank][younger[j]]], OLDEST_LIMIT));
+          end
+        end
+      end
+      clear_probes();
+      sb.probe_on = 1'b1;
+    end
+    clear_probes();
+  endtask
+
+  task automatic clear_probes();
+    sb.probe_on = 1'b0;
+    sb.probe_cycle.delete();
+    sb.probe_latency.delete();
+    sb.probe_channel.delete();
   endtask
 
   // Groups that only age can release. Each port sends one request every 20
@@ -1230,6 +1513,9 @@ module morlaix_tb;
     wait_delivered(1000, "age trickle");
     $display("test: longest wait %0d cycles", sb.max_latency);
     age_window_case();
+    stream_table_case();
+    stream_place_case();
+    oldest_case();
 
     // Lowering the limit releases groups that are already past it
     $display("test: AGE lowered with old groups open");
@@ -1248,6 +1534,99 @@ module morlaix_tb;
 
     // A write taken as draining starts, on the port named by the seed
     power_down_race(seed % 8);
+  endtask
+
+  // Fill every descriptor place of slice 0 while the channels hold their
+  // credits. Ready counts the request in the input register and one more
+  // transfer, so the port may close with up to FILL_SLACK places free.
+  localparam int STORE_PLACES = 512;
+  localparam int FILL_SLACK = 3;
+
+  // Spend every credit with single requests, each port on its own channel
+  task automatic spend_credits();
+    int quiet = 0;
+    int waited = 0;
+
+    while (channels.total_held() != 0 && waited < 1000) begin
+      @(negedge clk_mp);
+      waited++;
+    end
+    sb.suspend_bound();
+    channels.frozen = 1'b1;
+    write_register(REG_BATCH, 32'd1);
+    for (int c = 0; c < port_count; c++) begin
+      fill_channel(c, c, channels.limit);
+      port_mode[c] = MODE_QUEUE;
+      valid_pct[c] = 100;
+      drop_pct[c] = 0;
+    end
+    traffic_on = 1'b1;
+    waited = 0;
+    while ((quiet < 64 || !queues_empty()) && waited < 3000) begin
+      @(negedge clk_mp);
+      quiet = (ch_valid == 8'h0) ? quiet + 1 : 0;
+      waited++;
+    end
+    if (sb.outstanding() != 0) fail($sformatf("%0d requests left inside after spending the credits", sb.outstanding()));
+    write_register(REG_BATCH, 32'd16);
+  endtask
+
+  // Rows of 16 lines over all banks, so at most three groups share a bank
+  task automatic fill_store(string what);
+    int quiet = 0;
+    int waited = 0;
+    int held;
+
+    $display("test: fill slice 0 (%s)", what);
+    spend_credits();
+    for (int n = 0; n < STORE_PLACES + 48; n++)
+      port_queue[0].push_back({1'b1, 4'hF, 19'd0, 32'h0090_0000 + 32'(n / 16), 4'(n / 16), 4'(n)});
+    port_mode[0] = MODE_QUEUE;
+    valid_pct[0] = 100;
+    while (quiet < 200 && waited < 4000) begin
+      @(negedge clk_mp);
+      quiet = (l2_ready[0] === 1'b0) ? quiet + 1 : 0;
+      waited++;
+    end
+    held = sb.outstanding_port(0);
+    $display("test: slice 0 holds %0d requests with port 0 closed for %0d cycles", held, quiet);
+    if (held > STORE_PLACES || held < STORE_PLACES - FILL_SLACK)
+      fail($sformatf("%s: port 0 closed with %0d requests inside, expected %0d to %0d", what, held,
+                     STORE_PLACES - FILL_SLACK, STORE_PLACES));
+  endtask
+
+  task automatic release_store(string what);
+    channels.frozen = 1'b0;
+    wait_delivered(4000, what);
+    stop_traffic();
+    sb.resume_bound();
+  endtask
+
+  // Fill slice 0 and drain it, then fill it again and reset clk_mp with it
+  // full while the other ports send, then fill it once more
+  task automatic store_fill_case();
+    stop_traffic();
+    wait_delivered(3000, "before the store fill");
+    fill_store("empty slice");
+    release_store("store fill");
+
+    fill_store("before a clk_mp reset");
+    pool_rows = 6;
+    pool_banks = 3;
+    for (int p = 1; p < port_count; p++) begin
+      port_mode[p] = MODE_RANDOM;
+      valid_pct[p] = 80;
+    end
+    wait_cycles(50);
+    reset_mp(4);
+    stop_traffic();
+    port_queue[0].delete();
+    channels.frozen = 1'b0;
+    wait_ready(8'hFF, 400, "after the clk_mp reset with slice 0 full");
+    sb.resume_bound();
+
+    fill_store("after a clk_mp reset");
+    release_store("store fill after the reset");
   endtask
 
   // clk_mp reset alone in mid-traffic. Eight ports offer 70 to 100% on 18
@@ -1288,6 +1667,7 @@ module morlaix_tb;
     set_traffic(MODE_RANDOM, 70);
     wait_cycles(1200);
     stop_traffic();
+    store_fill_case();
   endtask
 
   // clk_reg reset alone in mid-traffic. Four full-rate streams and four
