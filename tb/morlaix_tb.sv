@@ -13,6 +13,12 @@ module morlaix_tb;
   real         watchdog_ns = 60000.0;
   int unsigned random_state = 32'h9e37_79b9;
 
+  // Keep the bounds of the check loops in variables. The simulator unrolls
+  // a loop with constant bounds and copies every task called in it, which
+  // made the testbench too large to compile in reasonable time.
+  int port_count = 8;
+  int bank_count = 16;
+
   // Clocks and resets
   logic clk_mp = 1'b0;
   logic clk_reg = 1'b0;
@@ -1272,12 +1278,6 @@ module morlaix_tb;
     sb.probe_channel.delete();
     write_register(REG_BATCH, 32'd16);
   endtask
-
-  // Keep the bounds of the check loops in variables. The simulator unrolls
-  // a loop with constant bounds and copies every task called in it, which
-  // made the testbench too large to compile in reasonable time.
-  int port_count = 8;
-  int bank_count = 16;
 
   // A head ends a bank below 15, so the line after it opens a group of its
   // own in the next bank of the same row. The head hashes to the given
