@@ -26,3 +26,17 @@ draw caught 19 of 30 (run slice-signoff-3); its survivors are in the group
 table's oldest-group choice, the stream detector's replacement order, the
 refusal deferral, the free list after a reset, and BIST faults that need a
 faulty memory, which the bench cannot make.
+
+mutants-3
+---------
+
+The bench was extended for the slice's own draw: the age run checks that a
+seventeenth stream head replaces the least recently used stream, that stream
+groups in all 48 places keep the stream limit, and that a fourth row releases
+the bank's oldest collecting group in each way position; the order run
+checks that a younger group of a bank leaves while an older one is refused
+behind a frozen channel; the mp_reset run fills slice 0's 512 places before
+and after a clk_mp reset. The slice's draw then caught 28 of 30 over all
+modules and 20 of 20 in control logic, and the top's stayed at 26 of 30 and
+20 of 20. The two slice survivors change only how BIST behaves on a faulty
+memory, which the bench cannot make from the block's ports.

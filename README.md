@@ -20,8 +20,8 @@ and `top-final-picture`).
 
 The design is **not signed off**. Both levels are routed and have been
 through the whole sign-off command. The slice passes every check except the
-mutant score of its own draw (19 of 30 caught, 26 needed) and the record of
-its figures (run slice-signoff-3). The top passes setup and hold in every
+record of its figures (run slice-signoff-3); its mutant draw, which failed
+there, passes with the extended bench (28 of 30 and 20 of 20, run mutants-3). The top passes setup and hold in every
 mode and corner, the clock, electrical, crossing, routing, grid, power, LVS
 and equivalence checks, and misses the static-drop limit of its share and
 the DRC rule on V6 spacing in its grid's via arrays (run top-signoff-2); it also stays open while the slice is open. The
@@ -54,9 +54,10 @@ only later RTL change adds a simulation-only guard to the slice's
 assertions, which a failing gate-level run called for.
 
 Closed: the specification and its review, the protocol models, the RTL of
-both levels, the testbench (all twelve runs pass; coverage 100% of lines),
+both levels, the testbench (all twelve runs pass; coverage 100% of lines;
+both mutant draws pass),
 constraints of every mode, the slice's layout, and the top's timing. Open:
-the slice's mutant score, the top's static drop and grid vias, the placement of the clamps
+the top's static drop and grid vias, the placement of the clamps
 under their slices, and the items in `signoff/pending`.
 
 ## Using the repository
