@@ -10,7 +10,10 @@ EQUIV ?= eqcheck
 VIEWER ?= openroad
 
 # Threads for the large runs and for the others
-THREADS_LARGE ?= 8
+# Layout results depend on the thread count, and each stage's stamp holds its
+# command line, so the count is fixed here and make's command line can't change
+# it: a run with another count would redo every stage with other results.
+override THREADS_LARGE = 8
 THREADS_SMALL ?= 4
 
 # Layout steps take OpenROAD scripts
