@@ -78,14 +78,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_mp_n rst_reg_n}] 
 set_false_path -hold -from [get_ports {rst_mp_n rst_reg_n}]
 
 # Reset assertion at the outputs
-# The clk_mp synchronizer's output also closes every slice's clamps at once,
-# so rst_mp_n drops l2_ready, the slices' other outputs and ch_valid through
-# logic, with no clock at either end. That path is bounded to one clk_mp
-# period, less each port's external delay, which the timer takes off any
-# bound that ends at a port. Its hold check is removed by the false path
-# above.
+# The clk_mp synchronizer's output also gates l2_ready and ch_valid, so
+# rst_mp_n drops both through logic, with no clock at either end. That path
+# is bounded to one clk_mp period, less each port's external delay, which the
+# timer takes off any bound that ends at a port. Its hold check is removed by
+# the false path above.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mp_n] \
-  -to [get_ports {l2_ready[*] ch_valid[*] ch_desc[*] scan_out[*]}]
+  -to [get_ports {l2_ready[*] ch_valid[*]}]
 
 # rst_reg_n drops reg_ack, reg_rdata and pwr_off_ack in the same way, but
 # those ports carry 4 ns of external delay against clk_reg, so a bound at the

@@ -273,3 +273,18 @@ runs, not here.
      - Slice 7's L2 pins are confined to the west 8 um of its north edge,
        and the die rule leaves that span clear.
      - the floorplan check (pin sides and keep-out)
+   * - L1
+     - Found in layout, not by review. With the offer clamps beside the
+       matcher, the router buffered 432 slice outputs before their clamps
+       (run checks-final-1). With the clamps under their slices, the reset
+       term in ``clamp_open`` had to reach every slice's clamps and come
+       back into the matcher in one cycle, which missed by 75 ps (run
+       clamps-1).
+     - high
+     - The clamps and each slice's clamp-enable register stand right under
+       the slice, and the nets from the slice pins to the clamps are kept
+       out of repair. ``clamp_open`` no longer holds the reset. The clamps
+       close one cycle after a ``clk_mp`` reset through their registers,
+       and ``l2_ready`` alone passes a gate with the synchronized reset, as
+       ``ch_valid`` does.
+     - the clamp check, ``mp_reset``, sign-off timing of the top

@@ -117,9 +117,10 @@ Top-level ports
 
 Every input is sampled on the rising edge of its clock and every output comes
 from a register clocked by the clock named, except ``scan_out`` in shift.
-``l2_ready`` and the slice outputs that reach the ports pass one clamp gate
-after their register, and ``ch_valid``, ``reg_ack``, ``reg_rdata`` and
-``pwr_off_ack`` one gate with their domain's reset.
+``l2_ready`` passes one clamp gate and one gate with the ``clk_mp`` reset
+after its register, the slice scan outputs one clamp gate, and ``ch_valid``,
+``reg_ack``, ``reg_rdata`` and ``pwr_off_ack`` one gate with their domain's
+reset.
 ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
 
 Request format

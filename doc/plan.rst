@@ -228,15 +228,22 @@ Clamps
 
 Every slice output bit passes a clamp, which is a two-input AND cell on VDD
 whose other input is that slice's ``clamp_open``. ``clamp_open[s]`` is the OR
-of ``scan_mode`` and the AND of the slice's own clamp-enable register
-(``clamp_n[s]``) with the asynchronously asserted ``clk_mp`` reset, so shift
-never clamps a chain and a reset closes the clamps at once. Each slice has its
-own clamp-enable register, loaded alike from the power sequencer, so that the
-register stands beside its clamps; one register for all eight needed a buffer
-tree across the whole die, which reached the offer clamps late. A
-slice has 122 outputs, so the top contains 976 clamps. The clamps of each
-slice form one bank in the south band, except the ``l2_ready`` clamps, which
-are placed at the north edge beside the L2 pins to keep that port path short.
+of ``scan_mode`` and the slice's own clamp-enable register (``clamp_n[s]``),
+so shift never clamps a chain. Each slice has its own clamp-enable register,
+loaded alike from the power sequencer, so that the register stands beside its
+clamps. A slice has 122 outputs, so the top contains 976 clamps. The clamps
+of each slice, with its clamp-enable register, stand in a strip right under
+the slice's south pins, so that every slice output reaches its clamp over a
+few microns of wire and never through a buffer. The ``l2_ready`` clamps are
+placed at the north edge beside the L2 pins to keep that port path short.
+
+A ``clk_mp`` reset closes the clamps one cycle after it is asserted, when the
+clamp-enable registers take their reset value. Only ``l2_ready`` must fall at
+once, so the clamped ``l2_ready`` passes one more gate with the synchronized
+reset on its way to the port. An earlier version put the reset into
+``clamp_open`` itself. With the clamps under their slices that reset had to
+travel from the synchronizer out to each slice and back into the matcher in
+one cycle, which missed by 75 ps (run clamps-1).
 
 Channel hash
 ~~~~~~~~~~~~
@@ -470,9 +477,8 @@ come straight from the pins. Because the ASAP7 scan
 flip-flops lack an asynchronous reset, all other registers reset
 synchronously. A synchronous reset would let a port complete one more
 transfer in the cycle in which its reset pin falls, so the asynchronously
-asserted synchronizer output also gates ``clamp_open`` (and with it
-``l2_ready`` and every slice output), ``ch_valid``, ``reg_ack``, ``reg_rdata``
-and ``pwr_off_ack``. The slices' single reset input ``rst_n`` comes from a
+asserted synchronizer output also gates ``l2_ready`` (after its clamp),
+``ch_valid``, ``reg_ack``, ``reg_rdata`` and ``pwr_off_ack``. The slices' single reset input ``rst_n`` comes from a
 register in the power sequencer.
 
 A ``clk_mp`` reset alone empties the datapath, clears the credit counters
@@ -586,8 +592,8 @@ are confined to the west 8 um of its north edge, which lies clear of the
 keep-out at this slice width.
 
 The south band contains, from west to east, the register block and the power
-sequencer, then the clamp banks and hashes under their slices, and the
-matcher in the middle. The channel pins of channel c stand under slice c,
+sequencer, then the matcher in the middle, with the clamp banks in a strip
+right under each slice. The channel pins of channel c stand under slice c,
 with the crossbar's output registers for that channel. The ``l2_ready``
 clamps are placed at the north edge. The top's clock tree is balanced against the
 insertion delay that each slice's timing view reports at its clock pin.
@@ -605,18 +611,31 @@ the die has no power switch. The clamps serve as the slices' isolation
 cells, sitting on VDD in the parent. The UPF declares the two domains, puts
 the isolation at the parent, and marks VDD_SW as switched off the die.
 
-In the top, M1 rails and M7 straps reach down to the slices' M6 power pins,
-and straps on M8 and M9 bring the supply in from the bumps. Every slice
-instance has its supply pins tied to VDD_SW. The bump grid has a 50 um pitch,
-with VDD_SW bumps over the slices, VDD bumps over the south band and VSS
-bumps in the rows between. The bump map is kept in the project as a table,
-and sign-off uses its bumps as the supply sources of each net.
+In the top, M1 rails and M7 straps feed the top's own cells, and straps on M8
+and M9 bring the supply in from the bumps. Every slice instance has its
+supply pins tied to VDD_SW. Over the slices the grid carries VDD_SW and VSS
+only. Sign-off draws each slice's whole current at the centre line of its M6
+pin stripes, so every slice has M7 straps of its own, VDD_SW and VSS in turn,
+with one of each right beside that line. The M8 straps run in pairs along the
+pin stripe pairs. The M9 straps stand 3.125 um apart, VDD_SW and VSS in turn,
+with a VDD strap under every second bump column. The top's own cells reach
+VDD through the south band and the channels.
+
+The bumps stand on a 50 um grid, supply and VSS in turn along rows and
+columns. A supply bump whose pad reaches over the row of slices is VDD_SW,
+and the others, in the south row, are VDD. Each bump lies over two or three
+M9 straps of its own net (one for VDD). The bump map is kept in the project
+as a table, and sign-off feeds each net at points along those straps.
 
 Peak power is taken with all eight ports sending writes at full rate,
 counting 3.0 mW per SRAM (120 mW for the 40 SRAMs). On each rail the static
 drop may reach at most 3% at 1.25 times the peak power. As static drop is
 proportional to current, that is 2.4% at peak power. The drops of the two levels add, so the slice gets
 0.8% and the top 1.6%.
+
+Each slice draws 49.1 mW (run slice-signoff-3), about 70 mA at 0.7 V. The
+top's share of 1.6% (11.2 mV) therefore allows 0.16 ohm from a slice's
+centre line to its bumps on each of VDD_SW and VSS.
 
 Scan and test
 -------------

@@ -51,6 +51,7 @@ module morlaix (
   wire [31:0]  slice_scan_out;
 
   // Slice outputs after the clamps
+  wire [7:0]   ready_clamped;
   wire [7:0]   offer_valid;
   wire [55:0]  offer_id;
   wire [287:0] offer_key;
@@ -116,11 +117,16 @@ module morlaix (
     .rst_n(rst_reg_sync_n)
   );
 
-  // Close the clamps with the reset, and keep them open in scan test
-  // The reset term comes from the synchronizer, which asserts asynchronously,
-  // so l2_ready and every slice output fall in the cycle the pin falls. Each
-  // slice takes its own enable register from the power sequencer.
-  assign clamp_open = (clamp_n & {8{rst_mp_sync_n}}) | {8{scan_mode}};
+  // Keep the clamps open in scan test
+  // Each slice takes its own enable register from the power sequencer, which
+  // stands beside that slice's clamps. The reset closes them one cycle after
+  // it is asserted, through that register.
+  assign clamp_open = clamp_n | {8{scan_mode}};
+
+  // Drop l2_ready with the reset
+  // The synchronizer asserts asynchronously, so l2_ready falls in the cycle
+  // the pin falls, as ch_valid does.
+  assign l2_ready = ready_clamped & {8{rst_mp_sync_n}};
 
   // Slice 0
   morlaix_slice u_slice0 (
@@ -155,7 +161,7 @@ module morlaix (
   cell_clamp u_ready_clamp0 (
     .data(slice_l2_ready[0]),
     .enable(clamp_open[0]),
-    .clamped(l2_ready[0])
+    .clamped(ready_clamped[0])
   );
 
   top_clamp_bank u_clamp0 (
@@ -221,7 +227,7 @@ module morlaix (
   cell_clamp u_ready_clamp1 (
     .data(slice_l2_ready[1]),
     .enable(clamp_open[1]),
-    .clamped(l2_ready[1])
+    .clamped(ready_clamped[1])
   );
 
   top_clamp_bank u_clamp1 (
@@ -287,7 +293,7 @@ module morlaix (
   cell_clamp u_ready_clamp2 (
     .data(slice_l2_ready[2]),
     .enable(clamp_open[2]),
-    .clamped(l2_ready[2])
+    .clamped(ready_clamped[2])
   );
 
   top_clamp_bank u_clamp2 (
@@ -353,7 +359,7 @@ module morlaix (
   cell_clamp u_ready_clamp3 (
     .data(slice_l2_ready[3]),
     .enable(clamp_open[3]),
-    .clamped(l2_ready[3])
+    .clamped(ready_clamped[3])
   );
 
   top_clamp_bank u_clamp3 (
@@ -419,7 +425,7 @@ module morlaix (
   cell_clamp u_ready_clamp4 (
     .data(slice_l2_ready[4]),
     .enable(clamp_open[4]),
-    .clamped(l2_ready[4])
+    .clamped(ready_clamped[4])
   );
 
   top_clamp_bank u_clamp4 (
@@ -485,7 +491,7 @@ module morlaix (
   cell_clamp u_ready_clamp5 (
     .data(slice_l2_ready[5]),
     .enable(clamp_open[5]),
-    .clamped(l2_ready[5])
+    .clamped(ready_clamped[5])
   );
 
   top_clamp_bank u_clamp5 (
@@ -551,7 +557,7 @@ module morlaix (
   cell_clamp u_ready_clamp6 (
     .data(slice_l2_ready[6]),
     .enable(clamp_open[6]),
-    .clamped(l2_ready[6])
+    .clamped(ready_clamped[6])
   );
 
   top_clamp_bank u_clamp6 (
@@ -617,7 +623,7 @@ module morlaix (
   cell_clamp u_ready_clamp7 (
     .data(slice_l2_ready[7]),
     .enable(clamp_open[7]),
-    .clamped(l2_ready[7])
+    .clamped(ready_clamped[7])
   );
 
   top_clamp_bank u_clamp7 (

@@ -142,6 +142,7 @@ proc supply_net {inst pin} {
 
 # Walk every output of every isolated instance
 set crossings 0
+set unloaded {}
 set expected 0
 set strays {}
 set resized {}
@@ -170,6 +171,14 @@ foreach name $slices {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       lappend strays "$pin unconnected"
+      continue
+    }
+    # Count an output that reaches nothing as no crossing
+    # Synthesis removes the clamp of an output that the top never reads
+    # (bat_len[4], since the matcher uses the length less one), so its net
+    # ends at the slice pin and no VDD cell sees it.
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend unloaded $pin
       continue
     }
     incr crossings
@@ -285,8 +294,11 @@ foreach name $slices {
 }
 
 # Results
-report crossings [expr {$crossings == $expected && $crossings > 0}] \
+report crossings [expr {$crossings + [llength $unloaded] == $expected && $crossings > 0}] \
   "$crossings VDD_SW-to-VDD crossings of $expected slice outputs ([llength $slices] x [expr {$expected / max(1, [llength $slices])}])"
+if {[llength $unloaded]} {
+  puts "note: [llength $unloaded] slice outputs reach no cell and cross nothing: $unloaded"
+}
 set stray_pins [lsort -unique [lmap stray $strays {lindex $stray 0}]]
 report clamp_only [expr {[llength $strays] == 0}] \
   "[llength $stray_pins] crossings reach other than their one clamp [lrange $strays 0 4]"
