@@ -21,7 +21,7 @@ type
   Length: 1..BATCH_MAX;
   Credit: 0..CREDITS;
 
-  GroupState: enum { Free, Collecting, Released, Offered, Streaming };
+  GroupState: enum { Free, Collecting, Released, Offered };
 
   Group: record
     state: GroupState;
@@ -34,6 +34,21 @@ type
     group: array [Way] of Group;
     order: array [Way] of Way;
     live: 0..WAYS;
+    deferred: 0..WAYS;
+  end;
+
+  Walk: record
+    valid: boolean;
+    bank: Bank;
+    row: Row;
+    count: Count;
+    list: array [0..BATCH_MAX-1] of Index;
+  end;
+
+  GroupRef: record
+    valid: boolean;
+    bank: Bank;
+    way: Way;
   end;
 
   Descriptor: record
@@ -47,18 +62,11 @@ type
     skidValid: boolean;
     skid: Index;
     bank: array [Bank] of BankTable;
-    streaming: boolean;
-    streamBank: Bank;
-    streamWay: Way;
+    walk: Walk;
+    grant: GroupRef;
+    refusal: array [Bank] of array [Way] of boolean;
     log: array [Index] of Index;
     logLength: 0..INDICES;
-  end;
-
-  AnswerKind: enum { None, Grant, Refusal };
-
-  Answer: record
-    kind: AnswerKind;
-    way: Way;
   end;
 
   Slot: record
@@ -66,6 +74,7 @@ type
     bank: Bank;
     way: Way;
     length: Length;
+    reserved: boolean;
   end;
 
   Window: record
@@ -76,8 +85,9 @@ type
 
 var
   slice: array [Slice] of SliceState;
-  answer: array [Slice] of array [Bank] of Answer;
   slot: array [Slice] of array [Channel] of Slot;
+  refused: array [Slice] of array [Channel] of GroupRef;
+  passed: array [Slice] of array [Channel] of 0..2;
   window: array [Channel] of Window;
   sliceBusy: array [Slice] of boolean;
   credit: array [Channel] of Credit;
@@ -90,13 +100,18 @@ begin
   return row;
 end;
 
--- slice 0 uses three keys, slice 1 only bank 0 row 0
+-- slice 0 uses three keys and both indices, slice 1 both rows of bank 0 and index 0
 function keyExists(s: Slice; bank: Bank; row: Row): boolean;
 begin
   if s = 0 then
     return bank = 0 | row = 0;
   end;
-  return bank = 0 & row = 0;
+  return bank = 0;
+end;
+
+function inPool(s: Slice; i: Index): boolean;
+begin
+  return s = 0 | i = 0;
 end;
 
 procedure clearGroup(var g: Group);
@@ -107,10 +122,20 @@ begin
   undefine g.list;
 end;
 
-procedure clearAnswer(var a: Answer);
+procedure clearWalk(var k: Walk);
 begin
-  a.kind := None;
-  undefine a.way;
+  k.valid := false;
+  undefine k.bank;
+  undefine k.row;
+  k.count := 0;
+  undefine k.list;
+end;
+
+procedure clearRef(var r: GroupRef);
+begin
+  r.valid := false;
+  undefine r.bank;
+  undefine r.way;
 end;
 
 procedure clearSlot(var t: Slot);
@@ -119,6 +144,7 @@ begin
   undefine t.bank;
   undefine t.way;
   undefine t.length;
+  t.reserved := false;
 end;
 
 procedure clearWindow(var w: Window);
@@ -126,6 +152,14 @@ begin
   w.busy := false;
   undefine w.slice;
   w.remaining := 0;
+end;
+
+function sameGroup(r: GroupRef; b: Bank; w: Way): boolean;
+begin
+  if r.valid then
+    return r.bank = b & r.way = w;
+  end;
+  return false;
 end;
 
 function oldestCollecting(s: Slice; b: Bank): 0..WAYS;
@@ -162,26 +196,103 @@ begin
   return WAYS;
 end;
 
--- next group of a bank to offer, in opening order
-function nextOffer(s: Slice; b: Bank): 0..WAYS;
+-- an older group of the same row is still in the table, so not yet granted
+function olderOfRow(s: Slice; b: Bank; w: Way): boolean;
 begin
   for k: Way do
     if k < slice[s].bank[b].live then
-      switch slice[s].bank[b].group[slice[s].bank[b].order[k]].state
-        case Streaming:
-        case Released:
-          return slice[s].bank[b].order[k];
-        else
-          return WAYS;
+      if slice[s].bank[b].order[k] = w then
+        return false;
+      end;
+      if slice[s].bank[b].group[slice[s].bank[b].order[k]].row = slice[s].bank[b].group[w].row then
+        return true;
       end;
     end;
   end;
-  return WAYS;
+  return false;
 end;
 
-function bankOffered(s: Slice; b: Bank): boolean;
+function ready(s: Slice; b: Bank; w: Way): boolean;
 begin
-  return exists w: Way do slice[s].bank[b].group[w].state = Offered end;
+  if slice[s].bank[b].group[w].state = Released then
+    return !olderOfRow(s, b, w);
+  end;
+  return false;
+end;
+
+-- after a refusal the bank offers another ready group first
+function offerAllowed(s: Slice; b: Bank; w: Way): boolean;
+begin
+  if !ready(s, b, w) then
+    return false;
+  end;
+  if slice[s].bank[b].deferred = w then
+    return !exists v: Way do v != w & ready(s, b, v) end;
+  end;
+  return true;
+end;
+
+procedure dropFromOrder(s: Slice; b: Bank; w: Way);
+var found: boolean;
+begin
+  found := false;
+  for k := 0 to WAYS - 2 do
+    if k + 1 < slice[s].bank[b].live then
+      if slice[s].bank[b].order[k] = w then
+        found := true;
+      end;
+      if found then
+        slice[s].bank[b].order[k] := slice[s].bank[b].order[k + 1];
+      end;
+    end;
+  end;
+  slice[s].bank[b].live := slice[s].bank[b].live - 1;
+  undefine slice[s].bank[b].order[slice[s].bank[b].live];
+end;
+
+-- descriptors the slice still has to send in its current window
+function sliceRemaining(s: Slice): Count;
+begin
+  for c: Channel do
+    if window[c].busy then
+      if window[c].slice = s then
+        return window[c].remaining;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+function reservedElsewhere(s: Slice; c: Channel): boolean;
+begin
+  return exists k: Channel do k != c & slot[s][k].reserved end;
+end;
+
+-- a channel that reserves another slice takes only batches that end before that slice is free
+function fitsReservation(s: Slice; c: Channel; length: Length): boolean;
+begin
+  for k: Slice do
+    if k != s & slot[k][c].reserved then
+      if !sliceBusy[k] | length > sliceRemaining(k) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function eligible(s: Slice; c: Channel): boolean;
+begin
+  if !slot[s][c].full then
+    return false;
+  end;
+  if sliceBusy[s] | credit[c] < slot[s][c].length then
+    return false;
+  end;
+  if reservedElsewhere(s, c) then
+    return false;
+  end;
+  return fitsReservation(s, c, slot[s][c].length);
 end;
 
 startstate
@@ -198,16 +309,18 @@ begin
       for w: Way do
         clearGroup(slice[s].bank[b].group[w]);
         undefine slice[s].bank[b].order[w];
+        slice[s].refusal[b][w] := false;
       end;
       slice[s].bank[b].live := 0;
-      clearAnswer(answer[s][b]);
+      slice[s].bank[b].deferred := WAYS;
     end;
-    slice[s].streaming := false;
-    undefine slice[s].streamBank;
-    undefine slice[s].streamWay;
+    clearWalk(slice[s].walk);
+    clearRef(slice[s].grant);
     slice[s].logLength := 0;
     for c: Channel do
       clearSlot(slot[s][c]);
+      clearRef(refused[s][c]);
+      passed[s][c] := 0;
     end;
     sliceBusy[s] := false;
   end;
@@ -225,12 +338,12 @@ ruleset s: Slice do
   ruleset b: Bank; r: Row do
     rule "L2 request"
       keyExists(s, b, r) & !slice[s].skidValid
-      & exists i: Index do slice[s].free[i] end
+      & exists i: Index do slice[s].free[i] & inPool(s, i) end
     ==>
     var i: Index;
     begin
       for k: Index do
-        if slice[s].free[INDICES-1-k] then
+        if slice[s].free[INDICES-1-k] & inPool(s, INDICES-1-k) then
           i := INDICES-1-k;
         end;
       end;
@@ -303,75 +416,96 @@ ruleset s: Slice do
     end;
   end;
 
-  -- offer the next group of a bank; the top stores or refuses it
-  ruleset b: Bank do
+  -- offer a ready group; the top stores or refuses it in the same cycle
+  ruleset b: Bank; w: Way do
     rule "offer"
-      !bankOffered(s, b) & nextOffer(s, b) < WAYS
+      offerAllowed(s, b, w)
     ==>
-    var w: Way;
-        c: Channel;
+    var c: Channel;
     begin
-      w := nextOffer(s, b);
-      slice[s].bank[b].group[w].state := Offered;
-      c := hash(slice[s].bank[b].group[w].row);
-      assert answer[s][b].kind = None "second answer to one bank";
-      if slot[s][c].full then
-        answer[s][b].kind := Refusal;
-        answer[s][b].way := w;
-      else
-        slot[s][c].full := true;
-        slot[s][c].bank := b;
-        slot[s][c].way := w;
-        slot[s][c].length := slice[s].bank[b].group[w].count;
+      alias g: slice[s].bank[b].group[w] do
+        g.state := Offered;
+        slice[s].bank[b].deferred := WAYS;
+        c := hash(g.row);
+        if slot[s][c].full | (refused[s][c].valid & !sameGroup(refused[s][c], b, w)) then
+          slice[s].refusal[b][w] := true;
+          if !refused[s][c].valid then
+            refused[s][c].valid := true;
+            refused[s][c].bank := b;
+            refused[s][c].way := w;
+            passed[s][c] := 0;
+          end;
+        else
+          slot[s][c].full := true;
+          slot[s][c].bank := b;
+          slot[s][c].way := w;
+          slot[s][c].length := g.count;
+          slot[s][c].reserved := false;
+          if sameGroup(refused[s][c], b, w) then
+            clearRef(refused[s][c]);
+            passed[s][c] := 0;
+          end;
+        end;
       end;
     end;
   end;
 
-  -- slice takes a grant or a refusal
-  ruleset b: Bank do
-    rule "slice takes answer"
-      answer[s][b].kind != None
+  -- slice takes a refusal
+  ruleset b: Bank; w: Way do
+    rule "slice takes refusal"
+      slice[s].refusal[b][w]
     ==>
-    var w: Way;
     begin
-      w := answer[s][b].way;
-      assert slice[s].bank[b].group[w].state = Offered "answer for a group that is not offered";
-      if answer[s][b].kind = Grant then
-        assert !slice[s].streaming "grant while the slice streams";
-        slice[s].bank[b].group[w].state := Streaming;
-        slice[s].streaming := true;
-        slice[s].streamBank := b;
-        slice[s].streamWay := w;
-      else
-        slice[s].bank[b].group[w].state := Released;
-      end;
-      clearAnswer(answer[s][b]);
+      assert slice[s].bank[b].group[w].state = Offered "refusal for a group that is not offered";
+      slice[s].bank[b].group[w].state := Released;
+      slice[s].bank[b].deferred := w;
+      slice[s].refusal[b][w] := false;
     end;
+  end;
+
+  -- slice takes a grant; the group leaves the table and its walk starts
+  rule "slice takes grant"
+    slice[s].grant.valid
+  ==>
+  var b: Bank;
+      w: Way;
+  begin
+    b := slice[s].grant.bank;
+    w := slice[s].grant.way;
+    alias g: slice[s].bank[b].group[w] do
+      assert g.state = Offered "grant for a group that is not offered";
+      assert !slice[s].walk.valid "grant while the slice streams";
+      assert !olderOfRow(s, b, w) "group granted before an older group of its row";
+      slice[s].walk.valid := true;
+      slice[s].walk.bank := b;
+      slice[s].walk.row := g.row;
+      slice[s].walk.count := g.count;
+      slice[s].walk.list := g.list;
+      dropFromOrder(s, b, w);
+      clearGroup(g);
+    end;
+    clearRef(slice[s].grant);
   end;
 
   -- stream one descriptor through the crossbar
   rule "descriptor"
-    slice[s].streaming
+    slice[s].walk.valid
   ==>
-  var b: Bank;
-      w: Way;
-      i: Index;
+  var i: Index;
       c: Channel;
       position: 0..INDICES;
   begin
-    b := slice[s].streamBank;
-    w := slice[s].streamWay;
-    alias g: slice[s].bank[b].group[w] do
-      assert g.count > 0 "empty batch";
-      i := g.list[0];
-      c := hash(g.row);
-      for k := 0 to BATCH_MAX - 2 do
-        if k + 1 < g.count then
-          g.list[k] := g.list[k + 1];
+    alias k: slice[s].walk do
+      assert k.count > 0 "empty batch";
+      i := k.list[0];
+      c := hash(k.row);
+      for n := 0 to BATCH_MAX - 2 do
+        if n + 1 < k.count then
+          k.list[n] := k.list[n + 1];
         end;
       end;
-      undefine g.list[g.count - 1];
-      g.count := g.count - 1;
+      undefine k.list[k.count - 1];
+      k.count := k.count - 1;
 
       -- crossbar window and credit
       assert window[c].busy & window[c].slice = s "descriptor outside its window";
@@ -383,20 +517,20 @@ ruleset s: Slice do
       -- data and order at the channel
       assert hash(slice[s].desc[i].row) = c "request on the wrong channel";
       position := INDICES;
-      for k: Index do
-        if position = INDICES & k < slice[s].logLength then
-          if slice[s].log[k] = i then
-            position := k;
-          elsif slice[s].desc[slice[s].log[k]].bank = slice[s].desc[i].bank
-                & slice[s].desc[slice[s].log[k]].row = slice[s].desc[i].row then
+      for n: Index do
+        if position = INDICES & n < slice[s].logLength then
+          if slice[s].log[n] = i then
+            position := n;
+          elsif slice[s].desc[slice[s].log[n]].bank = slice[s].desc[i].bank
+                & slice[s].desc[slice[s].log[n]].row = slice[s].desc[i].row then
             error "request overtakes an older one of its line";
           end;
         end;
       end;
       assert position < INDICES "request delivered twice or never accepted";
-      for k: Index do
-        if k >= position & k + 1 < slice[s].logLength then
-          slice[s].log[k] := slice[s].log[k + 1];
+      for n: Index do
+        if n >= position & n + 1 < slice[s].logLength then
+          slice[s].log[n] := slice[s].log[n + 1];
         end;
       end;
       slice[s].logLength := slice[s].logLength - 1;
@@ -405,20 +539,9 @@ ruleset s: Slice do
       undefine slice[s].desc[i];
 
       -- end of batch
-      if g.count = 0 then
+      if k.count = 0 then
         assert window[c].remaining = 0 "batch shorter than granted";
-        assert slice[s].bank[b].order[0] = w "group leaves out of opening order";
-        for k := 0 to WAYS - 2 do
-          if k + 1 < slice[s].bank[b].live then
-            slice[s].bank[b].order[k] := slice[s].bank[b].order[k + 1];
-          end;
-        end;
-        slice[s].bank[b].live := slice[s].bank[b].live - 1;
-        undefine slice[s].bank[b].order[slice[s].bank[b].live];
-        clearGroup(g);
-        slice[s].streaming := false;
-        undefine slice[s].streamBank;
-        undefine slice[s].streamWay;
+        clearWalk(k);
         clearWindow(window[c]);
         sliceBusy[s] := false;
       else
@@ -432,10 +555,7 @@ end;
 -- round-robin grant of a waiting batch
 ruleset c: Channel do
   rule "grant"
-    !window[c].busy
-    & exists s: Slice do
-        slot[s][c].full & !sliceBusy[s] & credit[c] >= slot[s][c].length
-      end
+    !window[c].busy & exists s: Slice do eligible(s, c) end
   ==>
   var s: Slice;
       found: boolean;
@@ -444,22 +564,53 @@ ruleset c: Channel do
     for k: Slice do
       if !found then
         s := (roundRobin[c] + k) % SLICES;
-        if slot[s][c].full & !sliceBusy[s] & credit[c] >= slot[s][c].length then
+        if eligible(s, c) then
           found := true;
         end;
       end;
     end;
+
+    -- check the reservation and refusal record apart from the arbiter
+    for k: Channel do
+      if k != c & slot[s][k].reserved then
+        error "grant to a slice reserved by another channel";
+      end;
+    end;
+    for k: Slice do
+      if k != s & slot[k][c].reserved then
+        assert sliceBusy[k] & slot[s][c].length <= sliceRemaining(k)
+          "reserving channel grants a batch that outlasts the reserved slice";
+      end;
+    end;
+    if refused[s][c].valid then
+      passed[s][c] := passed[s][c] + 1;
+      assert passed[s][c] <= 1 "refused group passed by a second batch of its slot";
+    end;
+
+    assert !slice[s].grant.valid "second grant in flight to one slice";
     assert slot[s][c].length <= BATCH_MAX;
-    assert answer[s][slot[s][c].bank].kind = None "grant to a bank with an answer pending";
     credit[c] := credit[c] - slot[s][c].length;
     window[c].busy := true;
     window[c].slice := s;
     window[c].remaining := slot[s][c].length;
     sliceBusy[s] := true;
-    answer[s][slot[s][c].bank].kind := Grant;
-    answer[s][slot[s][c].bank].way := slot[s][c].way;
+    slice[s].grant.valid := true;
+    slice[s].grant.bank := slot[s][c].bank;
+    slice[s].grant.way := slot[s][c].way;
     clearSlot(slot[s][c]);
     roundRobin[c] := (s + 1) % SLICES;
+  end;
+
+  -- let a stored batch reserve its slice; the wait of 49 to 64 cycles is a free choice
+  ruleset s: Slice do
+    rule "batch ages and reserves its slice"
+      slot[s][c].full & !slot[s][c].reserved
+      & forall k: Slice do !slot[k][c].reserved end
+      & forall k: Channel do !slot[s][k].reserved end
+    ==>
+    begin
+      slot[s][c].reserved := true;
+    end;
   end;
 
   rule "channel returns credit"
@@ -496,6 +647,13 @@ begin
       end;
     end;
   end;
+  for k: 0..BATCH_MAX-1 do
+    if k < slice[s].walk.count then
+      if slice[s].walk.list[k] = i then
+        n := n + 1;
+      end;
+    end;
+  end;
   return n;
 end;
 
@@ -509,10 +667,11 @@ function offerHolders(s: Slice; b: Bank; w: Way): 0..CHANNELS+2;
 var n: 0..CHANNELS+2;
 begin
   n := 0;
-  if answer[s][b].kind != None then
-    if answer[s][b].way = w then
-      n := n + 1;
-    end;
+  if sameGroup(slice[s].grant, b, w) then
+    n := n + 1;
+  end;
+  if slice[s].refusal[b][w] then
+    n := n + 1;
   end;
   for c: Channel do
     if slot[s][c].full then
@@ -533,29 +692,32 @@ invariant "offered group held by exactly one answer or slot"
     end
   end;
 
-function offeredGroups(s: Slice; b: Bank): 0..WAYS;
-var n: 0..WAYS;
-begin
-  n := 0;
-  for w: Way do
-    if slice[s].bank[b].group[w].state = Offered then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
-invariant "one offered group per bank"
-  forall s: Slice do
-    forall b: Bank do offeredGroups(s, b) <= 1 end
-  end;
-
 invariant "stored batch length matches its group"
   forall s: Slice do
     forall c: Channel do
       slot[s][c].full ->
         slot[s][c].length = slice[s].bank[slot[s][c].bank].group[slot[s][c].way].count
         & hash(slice[s].bank[slot[s][c].bank].group[slot[s][c].way].row) = c
+    end
+  end;
+
+invariant "refusal record names a group that waits in its slice"
+  forall s: Slice do
+    forall c: Channel do
+      refused[s][c].valid ->
+        (slice[s].bank[refused[s][c].bank].group[refused[s][c].way].state = Released
+         | slice[s].refusal[refused[s][c].bank][refused[s][c].way])
+        & hash(slice[s].bank[refused[s][c].bank].group[refused[s][c].way].row) = c
+    end
+  end;
+
+invariant "one reservation per channel and per slice"
+  forall c: Channel do
+    forall s: Slice do
+      slot[s][c].reserved ->
+        slot[s][c].full
+        & forall k: Slice do k = s | !slot[k][c].reserved end
+        & forall k: Channel do k = c | !slot[s][k].reserved end
     end
   end;
 
@@ -595,3 +757,57 @@ invariant "collecting group below batch_max"
 -- every accepted request can still leave once L2 stops
 liveness "requests drain"
   forall s: Slice do slice[s].logLength = 0 end;
+
+-- corners the run must reach
+cover "two groups of one bank stored at once"
+  exists s: Slice do
+    slot[s][0].full & slot[s][1].full & slot[s][0].bank = slot[s][1].bank
+  end;
+
+cover "two groups of one row in a bank"
+  exists s: Slice do
+    exists b: Bank do
+      slice[s].bank[b].group[0].state != Free & slice[s].bank[b].group[1].state != Free
+      & slice[s].bank[b].group[0].row = slice[s].bank[b].group[1].row
+    end
+  end;
+
+cover "refused group passed over for another"
+  exists s: Slice do
+    exists b: Bank do
+      exists w: Way do
+        slice[s].bank[b].deferred = w & exists v: Way do v != w & ready(s, b, v) end
+      end
+    end
+  end;
+
+cover "refusal record on an empty slot"
+  exists s: Slice do
+    exists c: Channel do refused[s][c].valid & !slot[s][c].full end
+  end;
+
+cover "reserved slice busy on another channel"
+  exists s: Slice do
+    exists c: Channel do
+      slot[s][c].reserved & sliceBusy[s] & !(window[c].busy & window[c].slice = s)
+    end
+  end;
+
+cover "reservation holds off another channel"
+  exists s: Slice do
+    exists c: Channel do
+      exists k: Channel do
+        k != c & slot[s][c].reserved & slot[s][k].full & !window[k].busy
+        & !sliceBusy[s] & credit[k] >= slot[s][k].length
+      end
+    end
+  end;
+
+cover "reserving channel can serve a shorter batch"
+  exists s: Slice do
+    exists k: Slice do
+      k != s & slot[s][0].reserved & slot[k][0].full & !window[0].busy
+      & !sliceBusy[k] & credit[0] >= slot[k][0].length
+      & sliceBusy[s] & slot[k][0].length <= sliceRemaining(s)
+    end
+  end;

@@ -13,13 +13,15 @@ type
   Count: 0..BATCH_MAX;
   Free: 0..INDICES;
   Held: 0..INDICES+4;
+  Older: array [Way] of boolean;
 
-  GroupState: enum { Empty, Collecting, Released, Offered, Stored, Streaming };
+  GroupState: enum { Empty, Collecting, Released, Offered, Stored };
 
   Group: record
     state: GroupState;
     row: Row;
     count: Count;
+    older: Older;
   end;
 
   Stage: record
@@ -34,6 +36,7 @@ type
     op: Operation;
     way: Way;
     row: Row;
+    older: Older;
   end;
 
   OfferStage: record
@@ -41,10 +44,17 @@ type
     way: Way;
   end;
 
+  Walk: record
+    valid: boolean;
+    row: Row;
+    count: Count;
+  end;
+
   -- inputs of one cycle
   Request: 0..ROWS;
   AgeRelease: 0..WAYS+1;
   Reply: enum { Grant, Refuse, Store };
+  StoredGrant: 0..WAYS;
 
 var
   ready: boolean;
@@ -58,9 +68,9 @@ var
   live: 0..WAYS;
   freeIndices: Free;
   offerPipe: array [0..1] of OfferStage;
-  streaming: boolean;
-  streamWay: Way;
+  walk: Walk;
   outstanding: Held;
+  passedOver: boolean;
 
 function hitWay(r: Row): 0..WAYS;
 begin
@@ -96,26 +106,49 @@ begin
   return WAYS;
 end;
 
--- oldest group not yet granted, if it is released
-function nextOffer(): 0..WAYS;
+-- an older group of the same row is still in the table (observer)
+function olderOfRow(w: Way): boolean;
 begin
   for k: Way do
     if k < live then
-      switch group[order[k]].state
-        case Streaming:
-        case Released:
-          return order[k];
-        else
-          return WAYS;
+      if order[k] = w then
+        return false;
+      end;
+      if group[order[k]].row = group[w].row then
+        return true;
       end;
     end;
   end;
-  return WAYS;
+  return false;
 end;
 
-function waiting(): boolean;
+-- released, and every older group of its row granted by the table's bits
+function offerReady(w: Way): boolean;
 begin
-  return exists w: Way do group[w].state = Offered | group[w].state = Stored end;
+  if group[w].state = Released then
+    return forall v: Way do !group[w].older[v] end;
+  end;
+  return false;
+end;
+
+function offerAllowed(w: Way; deferred: 0..WAYS): boolean;
+begin
+  if !offerReady(w) then
+    return false;
+  end;
+  if deferred = w then
+    return !exists v: Way do v != w & offerReady(v) end;
+  end;
+  return true;
+end;
+
+-- the walk is idle or sends its last request in this cycle
+function windowEnds(): boolean;
+begin
+  if walk.valid then
+    return walk.count = 1;
+  end;
+  return true;
 end;
 
 procedure release(w: Way);
@@ -136,12 +169,28 @@ begin
   undefine x.op;
   undefine x.way;
   undefine x.row;
+  undefine x.older;
 end;
 
 procedure clearOfferStage(var o: OfferStage);
 begin
   o.valid := false;
   undefine o.way;
+end;
+
+procedure clearGroup(w: Way);
+begin
+  group[w].state := Empty;
+  undefine group[w].row;
+  group[w].count := 0;
+  undefine group[w].older;
+end;
+
+procedure clearWalk();
+begin
+  walk.valid := false;
+  undefine walk.row;
+  walk.count := 0;
 end;
 
 procedure pushSkid(r: Row);
@@ -165,6 +214,31 @@ begin
   return r;
 end;
 
+-- the group leaves the table and its walk starts
+procedure grant(w: Way);
+var found: boolean;
+begin
+  assert !walk.valid "grant while the slice streams";
+  assert !olderOfRow(w) "group granted before an older group of its row";
+  walk.valid := true;
+  walk.row := group[w].row;
+  walk.count := group[w].count;
+  found := false;
+  for k := 0 to WAYS - 2 do
+    if k + 1 < live then
+      if order[k] = w then
+        found := true;
+      end;
+      if found then
+        order[k] := order[k + 1];
+      end;
+    end;
+  end;
+  live := live - 1;
+  undefine order[live];
+  clearGroup(w);
+end;
+
 startstate
 begin
   ready := true;
@@ -174,9 +248,7 @@ begin
   skidCount := 0;
   clearWrite(i2);
   for w: Way do
-    group[w].state := Empty;
-    undefine group[w].row;
-    group[w].count := 0;
+    clearGroup(w);
   end;
   undefine order;
   live := 0;
@@ -184,48 +256,51 @@ begin
   for k := 0 to 1 do
     clearOfferStage(offerPipe[k]);
   end;
-  streaming := false;
-  undefine streamWay;
+  clearWalk();
   outstanding := 0;
+  passedOver := false;
 end;
 
 -- one clk_mp cycle
-ruleset request: Request; age: AgeRelease; reply: Reply; storedGrant: boolean do
+ruleset request: Request; age: AgeRelease; reply: Reply; storedGrant: StoredGrant; pick: Way do
   rule "cycle"
     (request = ROWS | ready)
     & (reply = Grant | offerPipe[1].valid)
-    & (reply != Grant | !offerPipe[1].valid | !streaming)
-    & (!storedGrant | exists w: Way do group[w].state = Stored end)
+    & (reply != Grant | !offerPipe[1].valid | windowEnds())
+    & (storedGrant = WAYS
+       | (group[storedGrant].state = Stored & windowEnds()
+          & (reply != Grant | !offerPipe[1].valid)))
     & (age = WAYS | age = WAYS + 1 | group[age].state = Collecting)
   ==>
   var hit: 0..WAYS;
       way: 0..WAYS;
+      granted: 0..WAYS;
+      deferred: 0..WAYS;
       stall: boolean;
       next: Write;
       inflight: 0..INDICES+4;
-      delivered: boolean;
   begin
-    -- stream one descriptor of the granted batch
-    delivered := false;
-    if streaming then
-      assert group[streamWay].count > 0 "empty batch";
-      group[streamWay].count := group[streamWay].count - 1;
+    -- clear the bit of a way granted in this cycle in every entry
+    granted := storedGrant;
+    if offerPipe[1].valid & reply = Grant then
+      granted := offerPipe[1].way;
+    end;
+    if granted < WAYS then
+      for v: Way do
+        if group[v].state != Empty then
+          group[v].older[granted] := false;
+        end;
+      end;
+    end;
+
+    -- send one request of the walk
+    if walk.valid then
+      assert walk.count > 0 "empty batch";
+      walk.count := walk.count - 1;
       freeIndices := freeIndices + 1;
       outstanding := outstanding - 1;
-      delivered := true;
-      if group[streamWay].count = 0 then
-        assert order[0] = streamWay "batch leaves out of opening order";
-        for k := 0 to WAYS - 2 do
-          if k + 1 < live then
-            order[k] := order[k + 1];
-          end;
-        end;
-        live := live - 1;
-        undefine order[live];
-        group[streamWay].state := Empty;
-        undefine group[streamWay].row;
-        streaming := false;
-        undefine streamWay;
+      if walk.count = 0 then
+        clearWalk();
       end;
     end;
 
@@ -244,6 +319,9 @@ ruleset request: Request; age: AgeRelease; reply: Reply; storedGrant: boolean do
           g.state := Collecting;
           g.row := i2.row;
           g.count := 1;
+          for v: Way do
+            g.older[v] := i2.older[v] & v != granted;
+          end;
           order[live] := i2.way;
           live := live + 1;
         end;
@@ -271,6 +349,9 @@ ruleset request: Request; age: AgeRelease; reply: Reply; storedGrant: boolean do
           next.op := Open;
           next.way := way;
           next.row := i1.row;
+          for v: Way do
+            next.older[v] := group[v].state != Empty & group[v].row = i1.row & v != granted;
+          end;
         else
           stall := true;
           way := oldestCollecting();
@@ -323,39 +404,42 @@ ruleset request: Request; age: AgeRelease; reply: Reply; storedGrant: boolean do
     i2 := next;
 
     -- answer to the offer of two cycles ago
+    deferred := WAYS;
     if offerPipe[1].valid then
-      alias g: group[offerPipe[1].way] do
-        assert g.state = Offered "answer for a group that is not offered";
-        switch reply
-          case Grant:
-            assert !streaming "grant while the slice streams";
-            g.state := Streaming;
-            streaming := true;
-            streamWay := offerPipe[1].way;
-          case Refuse:
-            g.state := Released;
-          case Store:
-            g.state := Stored;
-        end;
+      way := offerPipe[1].way;
+      assert group[way].state = Offered "answer for a group that is not offered";
+      switch reply
+        case Grant:
+          grant(way);
+        case Refuse:
+          group[way].state := Released;
+          deferred := way;
+        case Store:
+          group[way].state := Stored;
       end;
     end;
 
     -- later grant of a stored batch
-    if storedGrant & !streaming then
+    if storedGrant < WAYS then
+      grant(storedGrant);
+    end;
+
+    -- offer one ready group, another than the refused one if there is a choice
+    offerPipe[1] := offerPipe[0];
+    clearOfferStage(offerPipe[0]);
+    way := WAYS;
+    if offerAllowed(pick, deferred) then
+      way := pick;
+    else
       for w: Way do
-        if group[w].state = Stored then
-          group[w].state := Streaming;
-          streaming := true;
-          streamWay := w;
+        if way = WAYS & offerAllowed(w, deferred) then
+          way := w;
         end;
       end;
     end;
-
-    -- offer the next group in opening order
-    offerPipe[1] := offerPipe[0];
-    clearOfferStage(offerPipe[0]);
-    if !waiting() & nextOffer() < WAYS then
-      way := nextOffer();
+    passedOver := deferred < WAYS & way < WAYS & way != deferred;
+    if way < WAYS then
+      assert !olderOfRow(way) "group offered before an older group of its row is granted";
       group[way].state := Offered;
       offerPipe[0].valid := true;
       offerPipe[0].way := way;
@@ -373,7 +457,7 @@ end;
 function indexedRequests(): Held;
 var n: Held;
 begin
-  n := 0;
+  n := walk.count;
   for w: Way do
     n := n + group[w].count;
   end;
@@ -415,7 +499,19 @@ cover "batch stored by the top"
   exists w: Way do group[w].state = Stored end;
 
 cover "stream and append in one bank"
-  streaming & i2.valid;
+  walk.valid & i2.valid;
 
 cover "index pool empty"
   freeIndices = 0;
+
+cover "two groups of one row in the table"
+  group[0].state != Empty & group[1].state != Empty & group[0].row = group[1].row;
+
+cover "two groups of one bank offered at once"
+  forall w: Way do group[w].state = Offered | group[w].state = Stored end;
+
+cover "refused group passed over for another"
+  passedOver;
+
+cover "new group of a row opens while the row streams"
+  walk.valid & exists w: Way do group[w].state != Empty & group[w].row = walk.row end;
