@@ -9,3 +9,5 @@ checks-final-1,2026-12-20,,both,own checks,53,,24,,,,,runs/checks-final-1.rst
 top-signoff-2,2026-12-20,60264b0,morlaix,sign-off,88.7,0,10.1,0,74848,,22488,runs/top-signoff-2.rst
 mutants-2,2026-12-20,16557e6,morlaix,mutants,,,,,,,,runs/mutants-1.rst
 mutants-3,2026-12-20,9b1d8a4,morlaix_slice,mutants,,,,,,,,runs/mutants-1.rst
+clamps-1,2026-12-20,9531f14,morlaix,final,-75.8,-14144,8.3,,,,,runs/clamps-1.rst
+clamps-2,2026-12-20,c1d3b0d,morlaix,final,84.0,0,11.4,,,,,runs/clamps-1.rst
