@@ -618,14 +618,20 @@ only. Sign-off draws each slice's whole current at the centre line of its M6
 pin stripes, so every slice has M7 straps of its own, VDD_SW and VSS in turn,
 with one of each right beside that line. The M8 straps run in pairs along the
 pin stripe pairs. The M9 straps stand 3.125 um apart, VDD_SW and VSS in turn,
-with a VDD strap under every second bump column. The top's own cells reach
-VDD through the south band and the channels.
+with a VDD strap under the middle of every bump column. The top's own cells
+reach VDD through the south band and the channels.
 
 The bumps stand on a 50 um grid, supply and VSS in turn along rows and
-columns. A supply bump whose pad reaches over the row of slices is VDD_SW,
-and the others, in the south row, are VDD. Each bump lies over two or three
-M9 straps of its own net (one for VDD). The bump map is kept in the project
-as a table, and sign-off feeds each net at points along those straps.
+columns, with the first column 10 um in from the west edge. A supply bump
+whose centre lies over a slice or level with the row of slices is VDD_SW,
+and one over the south band is VDD: 22 VDD_SW, 11 VDD and 32 VSS bumps. Each
+bump lies over the M9 straps of its own net under its pad (two VDD_SW or VSS
+straps, one VDD strap). The bump map is kept in the project as a table, and
+sign-off feeds each net at points along those straps. The flow's own drop
+analysis (``make top-supply-drop``), which draws each slice's current at its
+centre line as sign-off does, reads 1.05% on VDD_SW, 0.93% on VSS and 0.85%
+on VDD for the routed top of run grid-1; the grid before it read 2.91% and
+2.38%, where sign-off read 3.09% and 2.30% (run top-signoff-2).
 
 Peak power is taken with all eight ports sending writes at full rate,
 counting 3.0 mW per SRAM (120 mW for the 40 SRAMs). On each rail the static
