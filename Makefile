@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff

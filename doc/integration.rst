@@ -50,6 +50,83 @@ Hand-off views
 The README gives the sign-off status and the measured figures of the
 database that made the views, with its run.
 
+Hand-off files
+--------------
+
+``make handoff`` runs the layout of both levels up to the GDS where it is
+out of date, then collects the files below from the final stage
+(``6_final``). Each file is written or copied as a stage of its own, which is
+skipped while the content of its inputs is unchanged, and a missing input
+stops the run with its name. Stage logs are kept in
+``build/handoff/stages/logs``.
+
+.. list-table:: ``build/handoff/morlaix/``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``morlaix.gds``
+     - merged layout of the top with the slices' GDS
+   * - ``morlaix.lef``
+     - abstract with every layer in use closed, except at the pins
+   * - ``morlaix_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, each written in a session of its own
+       with the slice's view of the same corner
+   * - ``morlaix.v``
+     - final netlist without taps and fillers, the slice as a black box
+   * - ``morlaix.spef``
+     - parasitics of the routed top
+   * - ``morlaix.func.sdc``, ``.shift.sdc``, ``.off.sdc``
+     - constraints of each mode
+   * - ``morlaix.upf``
+     - power intent, as committed in ``upf/``
+   * - ``morlaix_bumps.csv``
+     - bump map, as committed in ``power/``
+
+.. list-table:: ``build/handoff/morlaix_slice/``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``morlaix_slice.gds``
+     - layout of the slice
+   * - ``morlaix_slice.lef``
+     - the abstract that the top was built with
+   * - ``morlaix_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing views that the top was built with
+   * - ``morlaix_slice.v``
+     - final netlist without taps and fillers
+   * - ``morlaix_slice.spef``
+     - parasitics of the routed slice
+   * - ``morlaix_slice.func.sdc``, ``.shift.sdc``
+     - constraints of each mode
+   * - ``morlaix_slice.upf``
+     - power intent, as committed in ``upf/``
+
+``build/handoff/MANIFEST.txt`` gives the SHA-256 of every file above and the
+commit that ``make handoff`` ran on. If the work tree held changed or new
+files against that commit, it lists them, so check that list before you use
+the files. The run stops if either folder holds a file that is not in the
+tables, for example one left by an older hand-off.
+
+The SPEF is extracted with the platform's extraction rules, which hold a
+single process model. Each level therefore has one SPEF, and it serves the
+SS, TT and FF timing alike. The run stops if the rules ever hold more than
+one model.
+
+The SDC files are written from the routed database at SS with propagated
+clocks, and they source no other file. Port delays refer to the clock pin of
+the register that stands at the mean clock arrival of the tree
+(``-reference_pin``), which is how the block was closed. The top's timing
+models are written from a copy of its SDC without ``set_driving_cell``,
+because a driving cell on the clock port would be counted into every arc.
+The models leave out the exceptions that name a ``-to`` or ``-through``
+point, which are the reset and clock-crossing bounds of the top, so arcs
+from ``rst_mp_n`` and ``rst_reg_n`` can read tighter in the model than in the
+block's own timing.
+
 Floorplan at chip level
 -----------------------
 

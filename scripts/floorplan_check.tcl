@@ -61,11 +61,16 @@ if {$level eq "slice"} {
 set slvt_limit 0.28
 
 # Sort the instances
+# Fill, decap and tap cells have no logic and are left out of the cell area.
+# Fill takes every free site of a routed level, so counting it would read
+# near 90% there against the placed level's figure.
+set physical_only {CORE_SPACER CORE_WELLTAP ENDCAP*}
 set cells 0
 set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
@@ -74,8 +79,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  set type [$master getType]
+  if {[lsearch -glob $physical_only $type] >= 0} {
+    incr skipped
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getType] ne "CORE"} {
+  if {$type ne "CORE"} {
     continue
   }
   incr cells
@@ -85,13 +95,13 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# Cells, taps and macros over the core area
+# Standard cells and macros over the core area
 set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_range low high
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of a %.1f um2 core (%.0f%% to %.0f%%)" [expr {$utilization * 100}] \
-    $core_area [expr {$low * 100}] [expr {$high * 100}]]
+  [format "%.1f%% of a %.1f um2 core (%.0f%% to %.0f%%), %d fill, decap and tap cells left out" \
+    [expr {$utilization * 100}] $core_area [expr {$low * 100}] [expr {$high * 100}] $skipped]
 
 # Threshold mix
 if {$cells == 0} {
@@ -180,6 +190,45 @@ if {$level eq "slice"} {
     "$behind cells beside the SRAMs east of their pin edge at x = [expr {$column_west / $unit}] um"
 }
 
+# Routed shapes of a net
+# Returns {bottom top xmin ymin xmax ymax} for each segment and via of the
+# net's wire, with the routing levels that it touches. A via counts on both
+# of its metal layers, so a via up to a barred layer is caught as well.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} {
+          error "net [$net getName]: a wire segment without a layer"
+        }
+        set bottom [$layer getRoutingLevel]
+        set top $bottom
+      }
+      set box [$shape getBox]
+      lappend shapes [list $bottom $top [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
 # Keep-out
 # A 50 x 50 um square in the north-east corner of the top is closed to cells
 # and to routing on M1 to M7.
@@ -234,16 +283,11 @@ if {$level eq "top"} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      set layer [$shape getTechLayer]
-      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > 7} continue
-      if {[overlaps [$shape getBox] $x1 $y1 $x2 $y2]} {
-        lappend wired "[$net getName] [$layer getName]"
+    foreach shape [wire_shapes $net] {
+      lassign $shape bottom top xmin ymin xmax ymax
+      if {$top == 0 || $bottom > 7} continue
+      if {$xmin < $x2 && $xmax > $x1 && $ymin < $y2 && $ymax > $y1} {
+        lappend wired "[$net getName] [[$tech findRoutingLayer $bottom] getName]"
         break
       }
     }
@@ -269,15 +313,11 @@ foreach bterm [$block getBTerms] {
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
+  set shapes [wire_shapes $net]
+  if {[llength $shapes] == 0} continue
   incr routed
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+  foreach shape $shapes {
+    if {[lindex $shape 1] > $top_level} {
       lappend high [$net getName]
       break
     }

@@ -1,0 +1,109 @@
+# Hand-off views
+
+HANDOFF = build/handoff
+HANDOFF_STAGES = $(HANDOFF)/stages
+HANDOFF_SLICE = $(HANDOFF)/morlaix_slice
+HANDOFF_TOP = $(HANDOFF)/morlaix
+HANDOFF_STAGE = 6_final
+HANDOFF_CORNERS = SS TT FF
+SLICE_MODES = func shift
+TOP_MODES = func shift off
+
+# Sessions of the hand-off stages
+# They take the smaller thread count, since they only read the final stage.
+SLICE_HANDOFF_ENV = $(SLICE_ENV) STAGE=$(HANDOFF_STAGE) THREADS=$(THREADS_SMALL)
+TOP_HANDOFF_ENV = $(TOP_ENV) STAGE=$(HANDOFF_STAGE) THREADS=$(THREADS_SMALL)
+
+# Copy one file: $(call handoff_copy,STAGE,SOURCE,TARGET)
+handoff_copy = $(RUN_STAGE) $(HANDOFF_STAGES) $(1) "$(3)" "$(2)" cp $(2) $(3)
+
+# List the files of each level for the manifest
+HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE)/morlaix_slice, .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
+  $(SLICE_MODES:%=.%.sdc) .upf)
+HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/morlaix, .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
+  $(TOP_MODES:%=.%.sdc) .upf _bumps.csv)
+
+.PHONY: handoff handoff-slice handoff-top
+
+# Collect the slice
+# Its abstract and timing views are the ones that the top was built with.
+handoff-slice: slice-gds slice-views
+	@mkdir -p $(HANDOFF_SLICE)
+	@$(call handoff_copy,slice_gds,$(SLICE)/6_final.gds,$(HANDOFF_SLICE)/morlaix_slice.gds)
+	@$(call handoff_copy,slice_lef,$(SLICE_LEF),$(HANDOFF_SLICE)/morlaix_slice.lef)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_copy,slice_lib_$$corner,$(SLICE)/views/morlaix_slice_$$corner.lib,$(HANDOFF_SLICE)/morlaix_slice_$$corner.lib) \
+	    || exit 1; \
+	done
+	@$(call handoff_copy,slice_netlist,$(SLICE)/$(HANDOFF_STAGE).v,$(HANDOFF_SLICE)/morlaix_slice.v)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) slice_spef "$(HANDOFF_SLICE)/morlaix_slice.spef" \
+	  "$(SLICE)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
+	  env $(SLICE_HANDOFF_ENV) SPEF_FILE=$(HANDOFF_SLICE)/morlaix_slice.spef \
+	  $(PNR_RUN) flow/write_spef.tcl
+	@for mode in $(SLICE_MODES); do \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) slice_sdc_$$mode "$(HANDOFF_SLICE)/morlaix_slice.$$mode.sdc" \
+	    "$(SLICE)/$(HANDOFF_STAGE).odb $(SLICE_SDC) flow/write_sdc.tcl flow/common.tcl" \
+	    env $(SLICE_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(HANDOFF_SLICE)/morlaix_slice.$$mode.sdc \
+	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
+	done
+	@$(call handoff_copy,slice_upf,upf/morlaix_slice.upf,$(HANDOFF_SLICE)/morlaix_slice.upf)
+
+# Collect the top
+# Each corner's view is written in a session of its own, with the slice's
+# view of the same corner.
+TOP_VIEW_INPUTS = $(TOP)/$(HANDOFF_STAGE).odb flow/top/write_views.tcl flow/common.tcl flow/corners.tcl $(TOP_SDC)
+TOP_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEWS_DIR=$(HANDOFF_TOP)
+
+handoff-top: top-gds
+	@mkdir -p $(HANDOFF_TOP)
+	@$(call handoff_copy,top_gds,$(TOP)/6_final.gds,$(HANDOFF_TOP)/morlaix.gds)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_SS "$(HANDOFF_TOP)/morlaix_SS.lib $(HANDOFF_TOP)/morlaix.lef" \
+	  "$(TOP_VIEW_INPUTS) $(SLICE_LIB_SS)" \
+	  env $(TOP_VIEW_ENV) CORNER=SS $(PNR_RUN) flow/top/write_views.tcl
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_TT "$(HANDOFF_TOP)/morlaix_TT.lib" \
+	  "$(TOP_VIEW_INPUTS) $(SLICE)/views/morlaix_slice_TT.lib" \
+	  env $(TOP_VIEW_ENV) LIBS="$(TT_LIBS) $(SRAM_LIB) $(SLICE)/views/morlaix_slice_TT.lib" CORNER=TT \
+	  $(PNR_RUN) flow/top/write_views.tcl
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_FF "$(HANDOFF_TOP)/morlaix_FF.lib" \
+	  "$(TOP_VIEW_INPUTS) $(SLICE)/views/morlaix_slice_FF.lib" \
+	  env $(TOP_VIEW_ENV) LIBS="$(FF_LIBS) $(SRAM_LIB) $(SLICE)/views/morlaix_slice_FF.lib" CORNER=FF \
+	  $(PNR_RUN) flow/top/write_views.tcl
+	@$(call handoff_copy,top_netlist,$(TOP)/$(HANDOFF_STAGE).v,$(HANDOFF_TOP)/morlaix.v)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_spef "$(HANDOFF_TOP)/morlaix.spef" \
+	  "$(TOP)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
+	  env $(TOP_HANDOFF_ENV) SPEF_FILE=$(HANDOFF_TOP)/morlaix.spef \
+	  $(PNR_RUN) flow/write_spef.tcl
+	@for mode in $(TOP_MODES); do \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) top_sdc_$$mode "$(HANDOFF_TOP)/morlaix.$$mode.sdc" \
+	    "$(TOP)/$(HANDOFF_STAGE).odb $(TOP_SDC) $(SLICE_LIB_SS) flow/write_sdc.tcl flow/common.tcl" \
+	    env $(TOP_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(HANDOFF_TOP)/morlaix.$$mode.sdc \
+	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
+	done
+	@$(call handoff_copy,top_upf,upf/morlaix.upf,$(HANDOFF_TOP)/morlaix.upf)
+	@$(call handoff_copy,top_bumps,power/bumps.csv,$(HANDOFF_TOP)/morlaix_bumps.csv)
+
+# Write the manifest
+# It lists exactly the files above, and stops on any other file in the two
+# folders, which an older hand-off may have left.
+handoff: handoff-slice handoff-top
+	@set -e; \
+	printf '%s\n' $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES) | LC_ALL=C sort > $(HANDOFF_STAGES)/files.expected; \
+	find $(HANDOFF_SLICE) $(HANDOFF_TOP) -type f | LC_ALL=C sort > $(HANDOFF_STAGES)/files.found; \
+	if ! diff $(HANDOFF_STAGES)/files.expected $(HANDOFF_STAGES)/files.found; then \
+	  echo "handoff: the folders differ from the list of hand-off files (< missing, > not expected)"; \
+	  exit 1; \
+	fi; \
+	commit=$$(git rev-parse HEAD); \
+	changed=$$(git status --porcelain); \
+	{ \
+	  echo "Morlaix-SIL hand-off files, written by make handoff"; \
+	  echo "commit $$commit"; \
+	  if [ -n "$$changed" ]; then \
+	    echo "work tree differs from the commit in:"; \
+	    echo "$$changed" | sed 's/^/  /'; \
+	  fi; \
+	  echo; \
+	  (cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES))); \
+	} > $(HANDOFF)/MANIFEST.txt.new; \
+	mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt; \
+	echo "handoff: $(words $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES)) files listed in $(HANDOFF)/MANIFEST.txt"
