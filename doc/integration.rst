@@ -159,9 +159,10 @@ Supplies and bumps
    * - VSS
      - common ground of both
 
-The bumps have a 50 um pitch. VDD_SW bumps sit over the slices, VDD bumps
-over the top's south band, and VSS bumps in the rows between. The bump map in the hand-off
-views gives every bump. The block keeps its static drop within 2.4% of each
+The bumps have a 50 um pitch, with supply and VSS bumps in turn along every
+row and column. The supply bumps over the slices are VDD_SW and those over
+the top's south band VDD (22 VDD_SW, 11 VDD and 32 VSS). The bump map in the
+hand-off views gives every bump. The block keeps its static drop within 2.4% of each
 supply at peak power (3% at 1.25 times peak), measured from its bumps, so
 the drop in the package and the bumps themselves is yours. The peak load
 counts 3.0 mW for each of the 40 SRAMs.
