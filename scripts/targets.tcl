@@ -4,7 +4,8 @@
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/morlaix/$stage.def"}]
 set slice_lef [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : "build/morlaix_slice/views/morlaix_slice.lef"}]
-set clock_logs [expr {[info exists ::env(CLOCK_LOGS)] ? $::env(CLOCK_LOGS) : "build/morlaix_slice/logs/4_1_cts.log build/morlaix/logs/4_1_cts.log"}]
+set clock_logs [expr {[info exists ::env(CLOCK_LOGS)] ? $::env(CLOCK_LOGS) : "build/morlaix/logs/4_1_cts.log"}]
+set slice_report [expr {[info exists ::env(SLICE_REPORT)] ? $::env(SLICE_REPORT) : "build/signoff/morlaix_slice/report.json"}]
 set platform $::env(PLATFORM_DIR)
 set channel_limit 12.0
 set failures 0
@@ -61,9 +62,31 @@ if {$failures == 0} {
   }
 }
 
-# Clock skew and insertion delay
-# Taken from report_clock_skew in the clock tree stage of each level, whose
-# table gives latency, CRPR and skew on the line of the worst pair.
+# Clock skew and insertion delay of the slice
+# Sign-off measures both for the slice's own registers, so they are taken
+# from its report.
+if {![file readable $slice_report]} {
+  report slice_clock 0 "missing $slice_report (no sign-off run of the slice)"
+} else {
+  set channel [open $slice_report]
+  set text [read $channel]
+  close $channel
+  if {[regexp {"clock_latency_ns": *([0-9.eE+-]+)} $text -> latency] &&
+      [regexp {"clock_skew_ns": *([0-9.eE+-]+)} $text -> skew]} {
+    puts [format "FIGURE morlaix_slice clk_mp latency %.2f skew %.2f" [expr {$latency * 1000}] [expr {$skew * 1000}]]
+    report slice_clock 1 "from $slice_report"
+  } else {
+    report slice_clock 0 "no clock figures in $slice_report"
+  }
+}
+
+# Clock skew and insertion delay across the hierarchy
+# Sign-off counts only the top's own registers, so the top's figures, which
+# include each slice's inner latency, are taken from report_clock_skew in its
+# clock tree stage. Its
+# table gives latency, CRPR and skew on the line of the worst pair, or, with
+# derates set, the earliest and latest latency on one line and the skew on
+# the next, for each pair of edges; the first pair counts.
 foreach log $clock_logs {
   set level [file tail [file dirname [file dirname $log]]]
   if {![file readable $log]} {
@@ -82,6 +105,13 @@ foreach log $clock_logs {
       puts "FIGURE $level $clock latency $latency skew $skew"
       incr found
       set clock ""
+    } elseif {$clock ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> earliest latency]} {
+      set latest $latency
+    } elseif {$clock ne "" && [info exists latest] && [regexp {^\s*(-?[0-9.]+)\s+skew\s*$} $line -> skew]} {
+      puts "FIGURE $level $clock latency $latest skew $skew"
+      incr found
+      set clock ""
+      unset latest
     }
   }
   report clock_report [expr {$found > 0}] \
