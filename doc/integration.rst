@@ -29,8 +29,10 @@ Hand-off views
        are empty cells in the GDS, and your DRC and LVS must treat the
        macro as a black box.
    * - LEF abstract
-     - outline with the north-east keep-out, pins, routing blockages and
-       power pins
+     - outline, pins, power pins, and routing blockages over the whole
+       outline on M1 to M9. The north-east keep-out lies inside those
+       blockages and is not marked on its own, so keep your monitor's
+       placement to the outline that *Plan* gives.
    * - Liberty
      - timing model of the block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
        and FF (0.77 V, 0 C). The SRAM has a typical-only model and is

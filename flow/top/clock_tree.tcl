@@ -29,6 +29,35 @@ foreach port [all_inputs] {
   set port_buffer [[lindex [[[ord::get_db_block] findNet $name] getITerms] 0] getInst]
   set_dont_touch [get_cells [$port_buffer getName]]
 }
+
+# Buffer the outputs that buffer_ports passed over
+# It leaves out ports driven by a cell under dont_touch, such as the clamps of
+# the slices' scan outputs, and repair then leaves their long nets alone. So
+# every output ends on exactly one buffer of its own here too. The clamp is
+# released for the insertion only, which leaves the clamp itself as it was.
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set net [[ord::get_db_block] findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    set kept [expr {$driver ne "" && [$driver isDoNotTouch]}]
+    if {$kept} {
+      $driver setDoNotTouch 0
+    }
+    set safe [regsub -all {[][]} $name _]
+    insert_buffer -net [get_nets $name] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name output_$safe -net_name output_net_$safe
+    if {$kept} {
+      $driver setDoNotTouch 1
+    }
+    puts "buffered output $name"
+  }
+}
 detailed_placement
 
 # Build the trees
