@@ -494,6 +494,39 @@ module morlaix_tb;
     end
   end
 
+  // Slice windows
+  // A grant into a slice window that has not ended puts the slice on a
+  // second channel while the first one still carries it. Windows of a
+  // slice that abut on two channels are counted, after two or more cycles
+  // on the first, because only there a grant one cycle early can overlap.
+  int window_channel[8] = '{default: -1};
+  int window_length[8] = '{default: 0};
+  int window_handovers = 0;
+
+  always @(negedge clk_mp) begin
+    logic [7:0] carrying;
+    int channel;
+
+    for (int p = 0; p < port_count; p++) begin
+      carrying = 8'h0;
+      channel = -1;
+      if (reg_checks_on && rst_mp_n) begin
+        for (int c = 0; c < 8; c++) begin
+          if (ch_valid[c] === 1'b1 && ch_desc[64*c+56 +: 3] == 3'(p)) begin
+            carrying[c] = 1'b1;
+            channel = c;
+          end
+        end
+      end
+      if ($countones(carrying) > 1)
+        fail($sformatf("slice %0d on channels %02h in one cycle: granted before its window ended", p, carrying));
+      else if (channel >= 0 && window_channel[p] >= 0 && channel != window_channel[p] && window_length[p] >= 2)
+        window_handovers++;
+      window_length[p] = (channel >= 0 && channel == window_channel[p]) ? window_length[p] + 1 : 1;
+      window_channel[p] = channel;
+    end
+  end
+
   // Resets and power
 
   task automatic reset_both();
@@ -1013,6 +1046,7 @@ module morlaix_tb;
     stop_traffic();
     refusal_case();
     deferral_case();
+    grant_sweep_case();
   endtask
 
   // Each port sends 24 requests to one row of each bank in turn, at random
@@ -1137,6 +1171,157 @@ module morlaix_tb;
     clear_probes();
     sb.resume_bound();
     write_masks(masks_of(reset_regs()));
+  endtask
+
+  // Port 1 sends three requests of row A in bank 10, which fill a group,
+  // and a fourth after a gap of 0 to 8 cycles, so that the fourth opens the
+  // row's next group in each cycle around the grant of the first. In the
+  // second pass the first group waits in the top in place 1, with the
+  // channel's credits spent and held, while a group of another row leaves
+  // place 0. The credits then return so that the grant falls in each cycle
+  // around the opening of the fourth request's group in place 0. Lone
+  // requests of row A follow, spaced beyond the age limit. A wait on the
+  // granted group that stayed set would hold them all, fill the bank's three
+  // places and close the port.
+  localparam int SWEEP_AGE = 16;
+
+  task automatic grant_sweep_case();
+    int port = 1;
+    int bank = 10;
+    int channel = 5;
+    int other_channel = 2;
+    int passes = 2;
+    int steps = 9;
+    int lone = 4;
+    int spacing = SWEEP_AGE + 8;
+    int bound = SWEEP_AGE + AGE_SLACK_LIGHT;
+    int fourth_at;
+    int credits_at;
+    int last_at;
+    int waited;
+    int offset;
+    int previous = 0;
+    int worst;
+    bit stuck = 1'b0;
+    logic [39:0] row_a;
+    logic [39:0] blocker;
+    logic [39:0] line;
+    longint taken[4];
+
+    $display("test: new groups of a row around the older group's grant, port %0d, bank %0d, AGE random %0d",
+             port, bank, SWEEP_AGE);
+    wait_delivered(3000, "before the grant sweep");
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, {6'd0, 10'(SWEEP_AGE), 6'd0, 10'(SWEEP_AGE)});
+    sb.probe_on = 1'b1;
+    foreach (port_mode[p]) begin
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = 100;
+      drop_pct[p] = 0;
+    end
+    traffic_on = 1'b1;
+
+    for (int pass = 0; pass < passes && !stuck; pass++) begin
+      for (int step = 0; step < steps && !stuck; step++) begin
+        row_a = line_on(32'h00B0_0000 + 32'(pass * 16 + step) * 32'h100, bank, 0, channel);
+        waited = 0;
+        while (channels.total_held() != 0 && waited < 1000) begin
+          @(negedge clk_mp);
+          waited++;
+        end
+        if (channels.total_held() != 0) fail("grant sweep: credits not returned before the step");
+
+        // Spend the channel's credits from port 7 and hold them
+        if (pass == 1) begin
+          sb.suspend_bound();
+          channels.frozen_channel[channel] = 1'b1;
+          for (int n = 0; n < channels.limit; n++)
+            port_queue[7].push_back({1'b1, 4'hF, 19'd0,
+                                     line_on(32'h00BC_0000 + 32'(step * 16 + n / 3) * 32'h100, 0, 0, channel) + 40'(n % 3)});
+          waited = 0;
+          while ((sb.outstanding_port(7) != 0 || port_queue[7].size() != 0) && waited < 1000) begin
+            @(negedge clk_mp);
+            waited++;
+          end
+          if (channels.held(channel) != channels.limit)
+            fail($sformatf("grant sweep: channel %0d holds %0d requests, expected all %0d credits spent",
+                           channel, channels.held(channel), channels.limit));
+
+          // Hold place 0 with a group of another row
+          blocker = line_on(32'h00B8_0000 + 32'(step) * 32'h100, bank, 0, other_channel);
+          @(posedge clk_mp);
+          port_queue[port].push_back({1'b1, 4'hF, 19'd0, blocker});
+          wait_cycles(4);
+        end
+
+        // Send the group of three, the fourth request and the lone ones
+        fourth_at = (pass == 0) ? 3 + step : 40;
+        credits_at = fourth_at + step - 8;
+        last_at = fourth_at + lone * spacing;
+        @(posedge clk_mp);
+        for (int i = 0; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, row_a + 40'(2 * i)});
+        for (int t = 1; t <= last_at; t++) begin
+          @(posedge clk_mp);
+          if (t >= fourth_at && (t - fourth_at) % spacing == 0)
+            port_queue[port].push_back({1'b1, 4'hF, 19'd0, row_a + 40'(6 + 2 * ((t - fourth_at) / spacing))});
+          if (pass == 1 && t == credits_at) begin
+            channels.frozen_channel[channel] = 1'b0;
+            sb.resume_bound();
+          end
+        end
+
+        // Wait for every request of the step, up to the age limit plus 600
+        waited = 0;
+        while ((sb.outstanding_port(port) != 0 || port_queue[port].size() != 0) && waited < bound) begin
+          @(negedge clk_mp);
+          waited++;
+        end
+        if (sb.outstanding_port(port) != 0 || port_queue[port].size() != 0) begin
+          fail($sformatf("grant sweep pass %0d, step %0d: %0d requests of port %0d still inside %0d cycles after the last was sent",
+                         pass, step, sb.outstanding_port(port) + port_queue[port].size(), port, bound));
+          sb.report_pending();
+          stuck = 1'b1;
+          continue;
+        end
+        worst = 0;
+        for (int i = 0; i < 4 + lone; i++) begin
+          line = row_a + 40'(2 * i);
+          if (!sb.probe_latency.exists(line)) begin
+            fail($sformatf("grant sweep pass %0d, step %0d: line %010h never left", pass, step, line));
+            stuck = 1'b1;
+          end else begin
+            if (sb.probe_latency[line] > worst) worst = sb.probe_latency[line];
+            if (i < 4) taken[i] = sb.probe_cycle[line] - sb.probe_latency[line];
+          end
+        end
+        if (stuck) continue;
+        if (worst > bound)
+          fail($sformatf("grant sweep pass %0d, step %0d: a request waited %0d cycles, bound %0d", pass, step, worst, bound));
+
+        // Check that the step ran as planned
+        if (taken[1] != taken[0] + 1 || taken[2] != taken[1] + 1 || (pass == 0 && taken[3] != taken[2] + step + 1))
+          fail($sformatf("grant sweep pass %0d, step %0d: requests taken in cycles %0d, %0d, %0d and %0d",
+                         pass, step, taken[0], taken[1], taken[2], taken[3]));
+        for (int i = 1; i < 3; i++)
+          if (sb.probe_cycle[row_a + 40'(2 * i)] != sb.probe_cycle[row_a] + i ||
+              sb.probe_channel[row_a + 40'(2 * i)] != sb.probe_channel[row_a])
+            fail($sformatf("grant sweep pass %0d, step %0d: the group of three did not leave as one batch", pass, step));
+        if (pass == 1 && (!sb.probe_cycle.exists(blocker) || sb.probe_cycle[blocker] >= taken[3]))
+          fail($sformatf("grant sweep step %0d: the group in place 0 had not left when the fourth request came", step));
+        offset = int'(sb.probe_cycle[row_a] - taken[3]);
+        if (step > 0 && offset != previous + ((pass == 0) ? -1 : 1))
+          fail($sformatf("grant sweep pass %0d, step %0d: first group left at %0d cycles from the fourth request, %0d in the step before",
+                         pass, step, offset, previous));
+        previous = offset;
+        $display("test: grant sweep pass %0d, step %0d: fourth request %0d cycles after the third, first group out %0d cycles after it, longest wait %0d",
+                 pass, step, taken[3] - taken[2], offset, worst);
+      end
+    end
+
+    channels.frozen_channel[channel] = 1'b0;
+    sb.resume_bound();
+    stop_traffic();
+    clear_probes();
   endtask
 
   // A row of its own for each request, chosen so that the key hashes to the
@@ -2073,6 +2258,7 @@ module morlaix_tb;
              sb.accepted_total, sb.delivered_total, sb.discarded_total, sb.max_latency, cycle);
     for (int p = 0; p < 8; p++)
       $display("summary: port %0d: %0d accepted, longest wait %0d cycles", p, sb.accepted_port[p], sb.max_latency_port[p]);
+    $display("summary: %0d slice windows abut on two channels", window_handovers);
     if (errors + sb.errors + channels.errors == 0) begin
       $display("BENCH PASS");
     end else begin
