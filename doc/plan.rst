@@ -760,7 +760,27 @@ RTL freeze
 The RTL of both levels is frozen at commit be78d50. Every bench run passes on
 it, and the benches reach 100% of its lines at both levels. From here on an
 RTL change needs a reason from a report, a review or a failing test, and the
-coverage check runs in CI with the bench.
+coverage check runs in CI with the bench. Two changes followed, each with
+its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - commit
+     - change
+     - reason
+   * - f5d9cd1
+     - the slice's assertions wait until its reset has been seen
+       (simulation only, no change to the netlist)
+     - the top's gate-level runs failed on assertions that fired before
+       the first reset
+   * - c1d3b0d
+     - ``clamp_open`` no longer holds the ``clk_mp`` reset, and the clamped
+       ``l2_ready`` passes a gate with the synchronized reset
+     - with the clamps under their slices, as the clamp check requires, the
+       reset path through the clamps into the matcher missed setup by
+       75 ps (run clamps-1)
 
 Open points
 -----------

@@ -12,3 +12,4 @@ mutants-3,2026-12-20,9b1d8a4,morlaix_slice,mutants,,,,,,,,runs/mutants-1.rst
 clamps-1,2026-12-20,9531f14,morlaix,final,-75.8,-14144,8.3,,,,,runs/clamps-1.rst
 clamps-2,2026-12-20,c1d3b0d,morlaix,final,84.0,0,11.4,,,,,runs/clamps-1.rst
 slice-signoff-6,2026-12-20,4e50a0b,morlaix_slice,sign-off,0.56,0,1.64,0,0,4338,26805,runs/slice-signoff-6.rst
+grid-1,2026-12-21,3726a96,morlaix,final,84.0,0,11.4,,0,,,runs/grid-1.rst
