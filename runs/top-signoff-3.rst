@@ -1,0 +1,63 @@
+top-signoff-3: the top with its clamps under the slices and the new grid
+=========================================================================
+
+The whole sign-off of the top ran on the layout of commit 76ff085: the
+clamps under their slices with the reset taken out of ``clamp_open`` (runs
+clamps-1 and clamps-2), the reworked grid and bump map (run grid-1), and the
+slice of run slice-signoff-6. Every check that top-signoff-2 failed on
+layout now passes, and two new faults showed.
+
+.. code-block:: text
+
+   PASS  ir           3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+           note: 982494 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   FAIL  electrical   12 of 19 items passed
+           fail capacitance/func/SS: 4 pins over; worst u_clamp7.g_clamp[118].u_clamp.u_and/Y
+                103.1 fF (at most 92.16)
+           fail port_buffers: 32 ports meet logic with no buffer or pad between: scan_out[0], ...
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           note: survivor 22 (all): rtl/slice_group_table.v:292: '~other_granted' stuck at 1
+   SIGNOFF FAIL morlaix (not signed off): 27 passed; failed: mutants, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-2
+     - top-signoff-3
+   * - setup slack, every mode and corner (ps)
+     - +88.7
+     - +69.8
+   * - hold slack, every mode and corner (ps)
+     - +10.1
+     - +7.6
+   * - static drop VDD_SW / VSS / VDD
+     - 3.09% / 2.30% / 0.52%
+     - 0.92% / 0.83% / 0.48%
+   * - DRC (judged rules)
+     - 74,848 V6 spacing
+     - 0
+   * - power (mW)
+     - 399.6
+     - 399.8
+   * - mutants caught, all / control
+     - 26 of 30 / 20 of 20
+     - 25 of 30 / 20 of 20
+
+The capacitance and port-buffer faults have one cause. The clamps of the
+slices' scan outputs now stand under their slices and are kept out of
+repair, and the flow's port buffering passes over a port whose driver is
+under ``dont_touch``. So each clamp drove its ``scan_out`` port on the west
+edge over a long wire with no buffer, and repair left that net alone. The
+top's clock tree stage now gives every output port a buffer of its own,
+releasing the clamp for the insertion only (commit cb23df9); the rebuilt
+top has setup +87 ps and hold +11 ps in the flow's own analysis.
+
+The mutant draw changed with the RTL of commit c1d3b0d. Two survivors are
+new: the same-row wait of the group table (survivor 22), which the protocol
+model had pointed at, and slice 4's clamp enable stuck open. The grant sweep
+added to the bench's ``order`` run catches the first (commit 9fdc888); the
+second is listed in ``tb/failures.rst`` with its reason.
