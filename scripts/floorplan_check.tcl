@@ -373,11 +373,15 @@ proc slice_scan_pin {net {depth 0}} {
   }
   return ""
 }
+# Follow a chain's tail through buffers and clamps to its port
+# The tail of a far slice's chain crosses the die through a clamp, up to a
+# dozen repair buffers and the port's own buffer, so the search goes 24 cells
+# deep.
 proc reaches_port {net port {depth 0}} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} { return 1 }
   }
-  if {$depth > 8} { return 0 }
+  if {$depth > 24} { return 0 }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
