@@ -29,5 +29,27 @@ foreach round {1 2 3} {
   report_worst_slack -min
 }
 
+# Repair the nets of constant ports
+# Every mode of the top holds scan_en and scan_mode constant, and the timer
+# gives a constant net no slew, so no repair above sees the nets that they
+# drive. A weak inverter of scan_mode drove five gates 120 um apart at
+# 493 ps against 320 ps (run top-signoff-4). The ports named in
+# ECO_FREE_PORTS are freed for one more round of slew and capacitance repair
+# on the extracted wires, and the constraints are read again.
+if {[info exists ::env(ECO_FREE_PORTS)]} {
+  unset_case_analysis [get_ports $::env(ECO_FREE_PORTS)]
+  report_check_types -max_slew -max_capacitance -violators
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -verbose 1
+  check_wiring
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  puts "after repair with $::env(ECO_FREE_PORTS) free:"
+  report_check_types -max_slew -max_capacitance -violators
+  read_tree_constraints
+}
+
 report_corner_timing 5_3_eco
 save_stage 5_3_eco

@@ -260,9 +260,11 @@ top-detail-route: top-global-route
 	@$(call layout_stage,$(TOP),5_2_detail_route,flow/detail_route.tcl,\
 	  $(TOP)/5_1_global_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
 
+# The top's scan controls are constant in every mode, so their nets get one
+# more round of repair with the constants off.
 top-eco: top-detail-route
 	@$(call layout_stage,$(TOP),5_3_eco,flow/eco.tcl,\
-	  $(TOP)/5_2_detail_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
+	  $(TOP)/5_2_detail_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV) ECO_FREE_PORTS="scan_en scan_mode")
 
 top-fill: top-eco
 	@$(call layout_stage,$(TOP),6_fill,flow/fill.tcl,\

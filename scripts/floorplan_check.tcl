@@ -376,21 +376,37 @@ proc slice_scan_pin {net {depth 0}} {
 # Follow a chain's tail through buffers and clamps to its port
 # The tail of a far slice's chain crosses the die through a clamp, up to a
 # dozen repair buffers and the port's own buffer, so the search goes 24 cells
-# deep.
-proc reaches_port {net port {depth 0}} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} { return 1 }
-  }
-  if {$depth > 24} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        if {[reaches_port [$out getNet] $port [expr {$depth + 1}]]} { return 1 }
+# deep, visiting each net once.
+proc reaches_port {net port} {
+  set front [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set depth 0} {$depth <= 24 && [llength $front]} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set sequential 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+          if {[$mterm getSigType] eq "CLOCK"} { set sequential 1 }
+        }
+        if {$sequential} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set name [[$out getNet] getName]
+            if {![dict exists $seen $name]} {
+              dict set seen $name 1
+              lappend next [$out getNet]
+            }
+          }
+        }
       }
     }
+    set front $next
   }
   return 0
 }

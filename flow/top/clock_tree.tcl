@@ -84,6 +84,18 @@ foreach round {1 2} {
 }
 check_placement -verbose
 
+# Repair the nets of the scan controls
+# Every mode holds scan_en and scan_mode constant, and the timer gives a
+# constant net no slew, so no later repair sees the nets that they drive. A
+# weak inverter of scan_mode drove five gates 120 um apart at 493 ps against
+# 320 ps (run top-signoff-4). Those nets are repaired here with the
+# constants off, and the constraints are read again below.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
 # Time behind the tree
 read_tree_constraints
 estimate_parasitics -placement
