@@ -14,3 +14,4 @@ clamps-2,2026-12-20,c1d3b0d,morlaix,final,84.0,0,11.4,,,,,runs/clamps-1.rst
 slice-signoff-6,2026-12-20,4e50a0b,morlaix_slice,sign-off,0.56,0,1.64,0,0,4338,26805,runs/slice-signoff-6.rst
 grid-1,2026-12-21,3726a96,morlaix,final,84.0,0,11.4,,0,,,runs/grid-1.rst
 top-signoff-3,2026-12-21,76ff085,morlaix,sign-off,69.8,0,7.6,0,0,3862,22389,runs/top-signoff-3.rst
+top-signoff-4,2026-12-21,a60056d,morlaix,sign-off (stopped at DRC),,,,0,,,,runs/top-signoff-3.rst

@@ -61,3 +61,27 @@ new: the same-row wait of the group table (survivor 22), which the protocol
 model had pointed at, and slice 4's clamp enable stuck open. The grant sweep
 added to the bench's ``order`` run catches the first (commit 9fdc888); the
 second is listed in ``tb/failures.rst`` with its reason.
+
+top-signoff-4
+-------------
+
+The whole sign-off ran again on commit a60056d: the output ports buffered
+and the bench with the grant sweep. Mutants (26 of 30 and 20 of 20), slack,
+power, IR drop and LVS passed, and the two faults of top-signoff-3 were
+gone, but one more electrical fault showed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 6 pins over; worst load_slew6723/A 0.4933 ns (at most 0.32),
+                _3991_/A 0.493 ns (at most 0.32)
+
+The net is driven by an ``INVx1`` of ``scan_mode`` and reaches five gates
+120 um apart. Every mode holds ``scan_mode`` constant, and the timer gives
+a constant net no slew, so none of the flow's repairs had seen it; the
+rebuilt placement of this run made the net longer than before. The top's
+clock tree stage and its routed ECO now free ``scan_en`` and ``scan_mode``
+for one round of slew and capacitance repair (commit 1367235), which left
+no slew or capacitance miss with the constants off on the extracted wires,
+and setup +76 ps and hold +11 ps in the flow's own analysis. The run was
+stopped during DRC, since its layout was already replaced.
