@@ -15,3 +15,4 @@ slice-signoff-6,2026-12-20,4e50a0b,morlaix_slice,sign-off,0.56,0,1.64,0,0,4338,2
 grid-1,2026-12-21,3726a96,morlaix,final,84.0,0,11.4,,0,,,runs/grid-1.rst
 top-signoff-3,2026-12-21,76ff085,morlaix,sign-off,69.8,0,7.6,0,0,3862,22389,runs/top-signoff-3.rst
 top-signoff-4,2026-12-21,a60056d,morlaix,sign-off (stopped at DRC),,,,0,,,,runs/top-signoff-3.rst
+checks-final-4,2026-12-21,1367235,both,own checks,61,,9,,,,,runs/checks-final-4.rst
