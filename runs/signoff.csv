@@ -1,4 +1,21 @@
 name,figure,value
+morlaix,bench_five_rows_rate_pct,13.3
+morlaix,bench_frozen_channel_flow_pct,100
+morlaix,bench_random_channel_throughput_pct,77.3
+morlaix,bench_throughput_pct,96.4
+morlaix,cell_area_um2,3862.39
+morlaix,core_area_um2,141114
+morlaix,die_area_um2,142841
+morlaix,excepted_endpoints,21920
+morlaix,exceptions,10
+morlaix,hold_slack_ns,0.007573
+morlaix,max_delays_ns,1.111
+morlaix,period_ns,1.111
+morlaix,power_mw,399.754
+morlaix,setup_slack_ns,0.075175
+morlaix,synth_cells,22389
+morlaix,timed_endpoints,24753
+morlaix,wire_length_um,488670
 morlaix_slice,bench_five_rows_rate_pct,13.3
 morlaix_slice,bench_frozen_channel_flow_pct,100
 morlaix_slice,bench_random_channel_throughput_pct,77.3

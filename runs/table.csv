@@ -16,3 +16,4 @@ grid-1,2026-12-21,3726a96,morlaix,final,84.0,0,11.4,,0,,,runs/grid-1.rst
 top-signoff-3,2026-12-21,76ff085,morlaix,sign-off,69.8,0,7.6,0,0,3862,22389,runs/top-signoff-3.rst
 top-signoff-4,2026-12-21,a60056d,morlaix,sign-off (stopped at DRC),,,,0,,,,runs/top-signoff-3.rst
 checks-final-4,2026-12-21,1367235,both,own checks,61,,9,,,,,runs/checks-final-4.rst
+top-signoff-5,2026-12-21,1367235,morlaix,sign-off,75.2,0,7.6,0,0,3862,22389,runs/top-signoff-3.rst

@@ -85,3 +85,50 @@ for one round of slew and capacitance repair (commit 1367235), which left
 no slew or capacitance miss with the constants off on the extracted wires,
 and setup +76 ps and hold +11 ps in the flow's own analysis. The run was
 stopped during DRC, since its layout was already replaced.
+
+top-signoff-5: the top signs off
+--------------------------------
+
+The whole sign-off ran with ``--record`` on commit 1367235, with the scan
+control nets repaired. Every check passed, and its figures are recorded in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+           note: 969327 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS morlaix: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-5
+   * - setup / hold slack, every mode and corner (ps)
+     - +75.2 / +7.6
+   * - static drop VDD_SW / VSS / VDD
+     - 0.92% / 0.83% / 0.49%
+   * - port skew / clock-pin slew / latency (ps)
+     - 16.1 / 44.0 / 466.8
+   * - power at the workload, whole block (mW)
+     - 399.8
+   * - coverage: lines / branches
+     - 99.8% / 99.3%
+   * - mutants: all / control
+     - 26 of 30 / 20 of 20
+   * - top cells: synthesized / placed, utilization
+     - 22,389 / 29,964, 64.8%
+   * - cells of both levels (synthesized)
+     - 236,776
+
+The four surviving mutants are the descriptor clock gate's test enable
+stuck at 1, the ``clk_mp`` reset synchronizer's bypass stuck on, slice 4's
+clamp enable stuck open, and an early end of the BIST flush. Each is listed
+with its reason in ``tb/failures.rst``. The drop is a static figure from
+the sign-off's workload power; the SRAMs' power is their Liberty's, so it
+and the drop are estimates.

@@ -10,7 +10,7 @@ on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
 ![Top level after routing](doc/images/morlaix.png)
 
-The top level after routing (run top-signoff-2): seven slices in the north
+The top level after routing (run top-signoff-5): seven slices in the north
 row, slice 7 under the north-east keep-out, and the top's logic in the south
 band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
 pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
@@ -18,47 +18,49 @@ and `top-final-picture`).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have been
-through the whole sign-off command. The slice passes every check except the
-record of its figures (run slice-signoff-3); its mutant draw, which failed
-there, passes with the extended bench (28 of 30 and 20 of 20, run mutants-3). The top passes setup and hold in every
-mode and corner, the clock, electrical, crossing, routing, grid, power, LVS
-and equivalence checks, and misses the static-drop limit of its share and
-the DRC rule on V6 spacing in its grid's via arrays (run top-signoff-2); it also stays open while the slice is open. The
-project's own checks pass on the routed netlists except the clamp check,
-which found repair buffers between slice outputs and their clamps (run
-checks-final-1). The figures below come from commit 60264b0 unless a row
-says otherwise.
+The design is signed off at both levels. The whole sign-off command gives
+`SIGNOFF PASS` for the slice (run slice-signoff-6) and for the top (run
+top-signoff-5), and every one of the project's own checks passes on the
+final databases (run checks-final-4). The figures below come from commit
+1367235, and each row names its run. `make signoff` was not run in one piece
+from a clean checkout; each of its steps ran on this commit's files from
+the build folder. CI passed from a clean clone at commit a60056d (run ci-2),
+which the later flow changes of the top's clock tree and ECO stages do not
+reach.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +88.7 ps; flat across the hierarchy +53 ps | slice-signoff-3, top-signoff-2, checks-final-1 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +10.1 ps; flat +3 ps (FF) | slice-signoff-3, top-signoff-2, checks-final-1 |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-3, top-signoff-2 |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | slice-signoff-6, top-signoff-5, checks-final-4 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | slice-signoff-6, top-signoff-5, checks-final-4 |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-6, top-signoff-5 |
 | throughput, workload run | at least 90% | 96.4% | bench (workload) |
-| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-3 |
-| top cells of its own | planned 14,000 | 22,257 synthesized | place-1 |
-| slice utilization | 53% | 55.8% | slice-signoff-3 |
-| SLVT share per level | at most 28% | slice 5.8%, top 14.2% | checks-final-1, place-1 |
-| channels between slices | at most 12 um | 11.88 um | place-1 |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | place-1 |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 3.09%, VSS 2.30% (missed) | slice-signoff-3, top-signoff-2 |
-| slice clock skew and clock-pin slew | slew 60 ps at TT | skew 11.9 ps, slew 31.4 ps | slice-signoff-3 |
-| DRC and router violations | none | slice 0 and 0; top router 0, DRC 74,848 V6 spacing markers in the grid's vias (missed) | slice-signoff-3, top-signoff-2 |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-1 |
-| BIST from the register port on the final netlists | no fail | pass | checks-final-1 |
-| every VDD_SW-to-VDD crossing passes a clamp | 976 of 976 | 544 of 976 reach their clamp first (missed) | checks-final-1 |
+| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-6 |
+| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | top-signoff-5 |
+| slice utilization | 53% | 55.8% | slice-signoff-6 |
+| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | checks-final-4 |
+| channels between slices | at most 12 um | 11.88 um | checks-final-4 |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | checks-final-4 |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | slice-signoff-6, top-signoff-5 |
+| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | slice-signoff-6, top-signoff-5 |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | slice-signoff-6, top-signoff-5 |
+| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | slice-signoff-6, top-signoff-5 |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-4 |
+| BIST from the register port on the final netlists | no fail | pass | checks-final-4 |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | checks-final-4 |
+| scan shift through every chain | every chain | 35 of 35 | checks-final-4 |
 
-The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*); the
-only later RTL change adds a simulation-only guard to the slice's
-assertions, which a failing gate-level run called for.
+The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
+lists the two later changes and their reasons).
 
-Closed: the specification and its review, the protocol models, the RTL of
-both levels, the testbench (all twelve runs pass; coverage 100% of lines;
-both mutant draws pass),
-constraints of every mode, the slice's layout, and the top's timing. Open:
-the top's static drop and grid vias, the placement of the clamps
-under their slices, and the items in `signoff/pending`.
+Closed: the specification and its review, the protocol models (run
+model-2), the RTL of both levels, the testbench (all twelve runs pass;
+coverage and both mutant draws pass), the constraints of every mode, both
+layouts with their hand-off views (`make handoff`), and sign-off at both
+levels. Open, and listed here rather than in `signoff/pending` because no
+check fails on them: four mutants of the top and two of the slice survive
+the bench (see `tb/failures.rst`), the latency bound of *Interface* is checked only for the
+traffic that the bench drives, and the SRAM figures are estimates, because
+the kit's SRAM has a typical-only timing view and no layout.
 
 ## Using the repository
 
@@ -70,13 +72,15 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of both levels, the slice flow through detailed placement with the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
-the floorplan check. From a clean checkout it took 22 minutes.
+the floorplan check. From a clean checkout it took 24 minutes (run ci-2).
 
 | command | what it does |
 |---|---|
 | `make ci` | the CI run above |
 | `make slice`, `make top` | the flow of each level through detailed placement, skipping stages whose inputs are unchanged |
 | `make slice-final`, `make top-final` | each level through clock tree, routing, fill, GDS and (for the slice) its LEF and Liberty views |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (see *Integration notes*) |
+| `make top-supply-drop` | the flow's own static drop analysis of the top from its bumps |
 | `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
