@@ -60,7 +60,7 @@ The mutant draw changed with the RTL of commit c1d3b0d. Two survivors are
 new: the same-row wait of the group table (survivor 22), which the protocol
 model had pointed at, and slice 4's clamp enable stuck open. The grant sweep
 added to the bench's ``order`` run catches the first (commit 9fdc888); the
-second is listed in ``tb/failures.rst`` with its reason.
+second is listed in *Testbench failures* with its reason.
 
 top-signoff-4
 -------------
@@ -129,6 +129,6 @@ control nets repaired. Every check passed, and its figures are recorded in
 The four surviving mutants are the descriptor clock gate's test enable
 stuck at 1, the ``clk_mp`` reset synchronizer's bypass stuck on, slice 4's
 clamp enable stuck open, and an early end of the BIST flush. Each is listed
-with its reason in ``tb/failures.rst``. The drop is a static figure from
+with its reason in *Testbench failures*. The drop is a static figure from
 the sign-off's workload power; the SRAMs' power is their Liberty's, so it
 and the drop are estimates.

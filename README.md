@@ -58,7 +58,7 @@ coverage and both mutant draws pass), the constraints of every mode, both
 layouts with their hand-off views (`make handoff`), and sign-off at both
 levels. Open, and listed here rather than in `signoff/pending` because no
 check fails on them: four mutants of the top and two of the slice survive
-the bench (see `tb/failures.rst`), the latency bound of *Interface* is checked only for the
+the bench (see *Testbench failures*), the latency bound of *Interface* is checked only for the
 traffic that the bench drives, and the SRAM figures are estimates, because
 the kit's SRAM has a typical-only timing view and no layout.
 
