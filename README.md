@@ -24,9 +24,8 @@ top-signoff-5), and every one of the project's own checks passes on the
 final databases (run checks-final-4). The figures below come from commit
 1367235, and each row names its run. `make signoff` was not run in one piece
 from a clean checkout; each of its steps ran on this commit's files from
-the build folder. CI passed from a clean clone at commit a60056d (run ci-2),
-which the later flow changes of the top's clock tree and ECO stages do not
-reach.
+the build folder. CI passed from a clean clone at commit 52f7d39 in 19
+minutes (run ci-3).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,7 +71,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of both levels, the slice flow through detailed placement with the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
-the floorplan check. From a clean checkout it took 24 minutes (run ci-2).
+the floorplan check. From a clean checkout it took 19 minutes (run ci-3).
 
 | command | what it does |
 |---|---|
