@@ -17,3 +17,7 @@ top-signoff-3,2026-12-21,76ff085,morlaix,sign-off,69.8,0,7.6,0,0,3862,22389,runs
 top-signoff-4,2026-12-21,a60056d,morlaix,sign-off (stopped at DRC),,,,0,,,,runs/top-signoff-3.rst
 checks-final-4,2026-12-21,1367235,both,own checks,61,,9,,,,,runs/checks-final-4.rst
 top-signoff-5,2026-12-21,1367235,morlaix,sign-off,75.2,0,7.6,0,0,3862,22389,runs/top-signoff-3.rst
+slice-signoff-4,2026-12-20,5874de8,morlaix_slice,sign-off (layout rewritten during the run),0.56,0,1.64,0,0,4338,26805,runs/slice-signoff-6.rst
+slice-signoff-5,2026-12-20,c2eca64,morlaix_slice,sign-off (--record),0.56,0,1.64,0,0,4338,26805,runs/slice-signoff-6.rst
+checks-final-2,2026-12-20,4e50a0b,both,own checks (flat timing on a stale SPEF),-195,,-28,,,,,runs/checks-final-4.rst
+checks-final-3,2026-12-21,76ff085,both,own checks (chain search too shallow),,,,,,,,runs/checks-final-4.rst

@@ -21,32 +21,32 @@ and `top-final-picture`).
 The design is signed off at both levels. The whole sign-off command gives
 `SIGNOFF PASS` for the slice (run slice-signoff-6) and for the top (run
 top-signoff-5), and every one of the project's own checks passes on the
-final databases (run checks-final-4). The figures below come from commit
-1367235, and each row names its run. `make signoff` was not run in one piece
-from a clean checkout; each of its steps ran on this commit's files from
+final databases (run checks-final-4). Each row of the table names the run
+and the commit that made its figure. `make signoff` was not run in one piece
+from a clean checkout; each of its steps ran on the files of commit 1367235 from
 the build folder. CI passed from a clean clone at commit 52f7d39 in 19
 minutes (run ci-3).
 
-| target | limit | measured | run |
+| target | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | slice-signoff-6, top-signoff-5, checks-final-4 |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | slice-signoff-6, top-signoff-5, checks-final-4 |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-6, top-signoff-5 |
-| throughput, workload run | at least 90% | 96.4% | bench (workload) |
-| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-6 |
-| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | top-signoff-5 |
-| slice utilization | 53% | 55.8% | slice-signoff-6 |
-| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | checks-final-4 |
-| channels between slices | at most 12 um | 11.88 um | checks-final-4 |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | checks-final-4 |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | slice-signoff-6, top-signoff-5 |
-| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | slice-signoff-6, top-signoff-5 |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 | slice-signoff-6, top-signoff-5 |
-| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | slice-signoff-6, top-signoff-5 |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-4 |
-| BIST from the register port on the final netlists | no fail | pass | checks-final-4 |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | checks-final-4 |
-| scan shift through every chain | every chain | 35 of 35 | checks-final-4 |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235), checks-final-4 (1367235) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235), checks-final-4 (1367235) |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
+| throughput, workload run | at least 90% | 96.4% | top-signoff-5, bench workload (1367235) |
+| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-6 (4e50a0b) |
+| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | top-signoff-5 (1367235) |
+| slice utilization | 53% | 55.8% | slice-signoff-6 (4e50a0b) |
+| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | checks-final-4 (1367235) |
+| channels between slices | at most 12 um | 11.88 um | checks-final-4 (1367235) |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | checks-final-4 (1367235) |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
+| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
+| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-4 (1367235) |
+| BIST from the register port on the final netlists | no fail | pass | checks-final-4 (1367235) |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | checks-final-4 (1367235) |
+| scan shift through every chain | every chain | 35 of 35 | checks-final-4 (1367235) |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
 lists the two later changes and their reasons).
