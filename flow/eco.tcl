@@ -13,17 +13,24 @@ report_worst_slack -min
 # delay cells or a change of flavour, each only where the other check has
 # room. No margin is kept, because the wires are the routed ones. Each round
 # routes the changed nets and extracts again.
-foreach round {1 2 3} {
+proc route_changes {repairs} {
+  global build platform
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -sequence {size vt_swap}
-  mend_setup_misses
-  repair_timing -hold -hold_margin 0
-  pad_hold_misses BUFx2_ASAP7_75t_SL 12
+  uplevel 1 $repairs
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -verbose 1
   check_wiring
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
+foreach round {1 2 3} {
+  route_changes {
+    repair_timing -setup -setup_margin 0 -sequence {size vt_swap}
+    mend_setup_misses
+    repair_timing -hold -hold_margin 0
+    pad_hold_misses BUFx2_ASAP7_75t_SL 12
+  }
   puts "round $round:"
   report_worst_slack -max
   report_worst_slack -min
@@ -39,13 +46,9 @@ foreach round {1 2 3} {
 if {[info exists ::env(ECO_FREE_PORTS)]} {
   unset_case_analysis [get_ports $::env(ECO_FREE_PORTS)]
   report_check_types -max_slew -max_capacitance -violators
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build/reports/5_3_eco.drc.rpt -verbose 1
-  check_wiring
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  route_changes {
+    repair_design
+  }
   puts "after repair with $::env(ECO_FREE_PORTS) free:"
   report_check_types -max_slew -max_capacitance -violators
   read_tree_constraints

@@ -270,6 +270,17 @@ module morlaix_tb;
     repeat (count) @(negedge clk_mp);
   endtask
 
+  // Wait up to 1000 cycles for the channels to return every credit
+  task automatic wait_credits_returned(string what);
+    int waited = 0;
+
+    while (channels.total_held() != 0 && waited < 1000) begin
+      @(negedge clk_mp);
+      waited++;
+    end
+    if (channels.total_held() != 0) fail(what);
+  endtask
+
   // Wait until every selected port has shown ready at least once
   task automatic wait_ready(logic [7:0] ports, int timeout, string what);
     int waited = 0;
@@ -722,12 +733,7 @@ module morlaix_tb;
     saved_batch = regs.batch;
     $display("test: credit balance, %0d per channel", limit);
     write_register(REG_BATCH, 32'd1);
-    waited = 0;
-    while (channels.total_held() != 0 && waited < 1000) begin
-      @(negedge clk_mp);
-      waited++;
-    end
-    if (channels.total_held() != 0) fail("credits not returned before the balance check");
+    wait_credits_returned("credits not returned before the balance check");
 
     channels.frozen = 1'b1;
     sb.suspend_bound();
@@ -1224,12 +1230,7 @@ module morlaix_tb;
     for (int pass = 0; pass < passes && !stuck; pass++) begin
       for (int step = 0; step < steps && !stuck; step++) begin
         row_a = line_on(32'h00B0_0000 + 32'(pass * 16 + step) * 32'h100, bank, 0, channel);
-        waited = 0;
-        while (channels.total_held() != 0 && waited < 1000) begin
-          @(negedge clk_mp);
-          waited++;
-        end
-        if (channels.total_held() != 0) fail("grant sweep: credits not returned before the step");
+        wait_credits_returned("grant sweep: credits not returned before the step");
 
         // Spend the channel's credits from port 7 and hold them
         if (pass == 1) begin
