@@ -20,7 +20,7 @@ check-upf:
 
 # Every slice output passes its clamp
 check-clamps:
-	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(VIEWER) -no_init -no_splash -exit scripts/clamp_check.tcl
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/clamp_check.tcl
 
 # Gate-level simulations of both netlists
 check-power-sim:
@@ -39,7 +39,7 @@ check-flat-timing:
 # Channels, clock figures, and the floorplan check of both levels
 check-targets:
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE)/$(CHECK_STAGE).def \
-	  $(VIEWER) -no_init -no_splash -exit scripts/floorplan_check.tcl
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def MACRO_LEFS=$(SLICE_LEF) \
-	  $(VIEWER) -no_init -no_splash -exit scripts/floorplan_check.tcl
-	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(VIEWER) -no_init -no_splash -exit scripts/targets.tcl
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/targets.tcl
