@@ -21,3 +21,7 @@ slice-signoff-4,2026-12-20,5874de8,morlaix_slice,sign-off (layout rewritten duri
 slice-signoff-5,2026-12-20,c2eca64,morlaix_slice,sign-off (--record),0.56,0,1.64,0,0,4338,26805,runs/slice-signoff-6.rst
 checks-final-2,2026-12-20,4e50a0b,both,own checks (flat timing on a stale SPEF),-195,,-28,,,,,runs/checks-final-4.rst
 checks-final-3,2026-12-21,76ff085,both,own checks (chain search too shallow),,,,,,,,runs/checks-final-4.rst
+signoff-clean-1,2026-12-21,18b57aa,morlaix_slice,make signoff from a clean checkout,0.56,0,1.64,0,0,4338,26805,runs/signoff-clean-2.rst
+signoff-clean-1,2026-12-21,18b57aa,morlaix,make signoff from a clean checkout,75.2,0,7.6,0,0,3862,22389,runs/signoff-clean-2.rst
+signoff-clean-2,2026-12-21,46a05f7,morlaix_slice,make signoff from a clean checkout,0.56,0,1.64,0,0,4338,26805,runs/signoff-clean-2.rst
+signoff-clean-2,2026-12-21,46a05f7,morlaix,make signoff from a clean checkout,75.2,0,7.6,0,0,3862,22389,runs/signoff-clean-2.rst

@@ -10,7 +10,7 @@ on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
 ![Top level after routing](doc/images/morlaix.png)
 
-The top level after routing (run top-signoff-5): seven slices in the north
+The top level after routing (run signoff-clean-2): seven slices in the north
 row, slice 7 under the north-east keep-out, and the top's logic in the south
 band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
 pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
@@ -18,35 +18,34 @@ and `top-final-picture`).
 
 ## Status
 
-The design is signed off at both levels. The whole sign-off command gives
-`SIGNOFF PASS` for the slice (run slice-signoff-6) and for the top (run
-top-signoff-5), and every one of the project's own checks passes on the
-final databases (run checks-final-4). Each row of the table names the run
-and the commit that made its figure. `make signoff` was not run in one piece
-from a clean checkout; each of its steps ran on the files of commit 1367235 from
-the build folder. CI passed from a clean clone at commit 52f7d39 in 19
-minutes (run ci-3).
+The design is signed off at both levels. `make signoff`, run in one piece
+from a clean checkout of commit 46a05f7 (run signoff-clean-2, 1 h 47 min),
+rebuilt both levels to GDS, gave `SIGNOFF PASS` for the slice and for the
+top, and passed every one of the project's own checks. Every figure in the
+table comes from that run. The same run at commit 18b57aa (signoff-clean-1)
+gave the same layouts and figures. CI passed on the landing of commit
+18b57aa in 17 minutes.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235), checks-final-4 (1367235) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235), checks-final-4 (1367235) |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
-| throughput, workload run | at least 90% | 96.4% | top-signoff-5, bench workload (1367235) |
-| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | slice-signoff-6 (4e50a0b) |
-| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | top-signoff-5 (1367235) |
-| slice utilization | 53% | 55.8% | slice-signoff-6 (4e50a0b) |
-| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | checks-final-4 (1367235) |
-| channels between slices | at most 12 um | 11.88 um | checks-final-4 (1367235) |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | checks-final-4 (1367235) |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
-| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
-| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | slice-signoff-6 (4e50a0b), top-signoff-5 (1367235) |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | checks-final-4 (1367235) |
-| BIST from the register port on the final netlists | no fail | pass | checks-final-4 (1367235) |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | checks-final-4 (1367235) |
-| scan shift through every chain | every chain | 35 of 35 | checks-final-4 (1367235) |
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | signoff-clean-2 (46a05f7) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | signoff-clean-2 (46a05f7) |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | signoff-clean-2 (46a05f7) |
+| throughput, workload run | at least 90% | 96.4% | signoff-clean-2, bench workload (46a05f7) |
+| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | signoff-clean-2 (46a05f7) |
+| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | signoff-clean-2 (46a05f7) |
+| slice utilization | 53% | 55.8% | signoff-clean-2 (46a05f7) |
+| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | signoff-clean-2 (46a05f7) |
+| channels between slices | at most 12 um | 11.88 um | signoff-clean-2 (46a05f7) |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | signoff-clean-2 (46a05f7) |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | signoff-clean-2 (46a05f7) |
+| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | signoff-clean-2 (46a05f7) |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 (DRC on sampled windows) | signoff-clean-2 (46a05f7) |
+| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | signoff-clean-2 (46a05f7) |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | signoff-clean-2 (46a05f7) |
+| BIST from the register port on the final netlists | no fail | pass | signoff-clean-2 (46a05f7) |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | signoff-clean-2 (46a05f7) |
+| scan shift through every chain | every chain | 35 of 35 | signoff-clean-2 (46a05f7) |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
 lists the two later changes and their reasons).
@@ -57,9 +56,12 @@ coverage and both mutant draws pass), the constraints of every mode, both
 layouts with their hand-off views (`make handoff`), and sign-off at both
 levels. Open, and listed here rather than in `signoff/pending` because no
 check fails on them: four mutants of the top and two of the slice survive
-the bench (see *Testbench failures*), the latency bound of *Interface* is checked only for the
-traffic that the bench drives, and the SRAM figures are estimates, because
-the kit's SRAM has a typical-only timing view and no layout.
+the bench (see *Testbench failures*), the latency bound of *Interface* is
+checked only for the traffic that the bench drives, the SRAM figures are
+estimates, because the kit's SRAM has a typical-only timing view and no
+layout, and DRC is judged on sampled windows of each die (36 of the slice's
+120 and 292 of the top's 1,458 in sign-off, with a second draw of each in
+run signoff-clean-2), so part of each die was not checked.
 
 ## Using the repository
 
