@@ -85,7 +85,7 @@ the floorplan check. From a clean checkout it took 19 minutes (run ci-3).
 | `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
-| `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` (1 h 47 min, up to 17 GB) |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level counts as signed off. The tools that each
