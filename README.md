@@ -73,7 +73,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of both levels, the slice flow through detailed placement with the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
-the floorplan check. From a clean checkout it took 19 minutes (run ci-3).
+the floorplan check. From a clean checkout of commit c83035d, with an empty
+home folder, it took 21 minutes and passed (run ci-4).
 
 | command | what it does |
 |---|---|
