@@ -68,7 +68,7 @@ slice-picture: slice-place-detail
 
 slice-check: slice-place-detail
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE)/3_4_place_detail.def \
-	  $(PNR_RUN) scripts/floorplan_check.tcl
+	  $(FLOORPLAN_CHECK)
 
 slice-netlist: slice-place-detail
 	@$(RUN_STAGE) $(SLICE) netlist "$(SLICE)/3_4_place_detail.v" \
@@ -224,7 +224,7 @@ top-picture: top-place-detail
 
 top-check: top-place-detail
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/3_4_place_detail.def MACRO_LEFS=$(SLICE_LEF) \
-	  $(PNR_RUN) scripts/floorplan_check.tcl
+	  $(FLOORPLAN_CHECK)
 
 top-netlist: top-place-detail
 	@$(RUN_STAGE) $(TOP) netlist "$(TOP)/3_4_place_detail.v" \

@@ -7,6 +7,9 @@ CHECK_ENV = STAGE=$(CHECK_STAGE) PLATFORM_DIR=$(PLATFORM_DIR)
 # Time limit of one Tcl check, in seconds
 CHECK_TIMEOUT ?= 3600
 
+# Floorplan check of one level, given CHECK_LEVEL and CHECK_DEF
+FLOORPLAN_CHECK = timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
+
 .PHONY: checks check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
   check-flat-timing check-targets
 
@@ -39,7 +42,7 @@ check-flat-timing:
 # Channels, clock figures, and the floorplan check of both levels
 check-targets:
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE)/$(CHECK_STAGE).def \
-	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
+	  $(FLOORPLAN_CHECK)
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def MACRO_LEFS=$(SLICE_LEF) \
-	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
+	  $(FLOORPLAN_CHECK)
 	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/targets.tcl
