@@ -78,7 +78,8 @@ Further DRC windows
 
 The DRC check samples windows of the die: 36 of the slice's 120 and 292 of
 the top's 1,458. Each level's check also ran alone with ``--seed 2``, which
-draws other windows, on the layouts of signoff-clean-1. The slice's run:
+draws other windows, on the layouts of signoff-clean-1 (run drc-seed-2).
+The slice's run:
 
 .. code-block:: text
 
@@ -102,3 +103,16 @@ Hand-off views
 
 ``make handoff`` then ran in the clone of signoff-clean-2 on its layouts. It
 wrote the 22 files of its manifest in 2 minutes.
+
+Continuous integration
+----------------------
+
+``.ci/run`` then ran in a fresh clone of commit c83035d with an empty home
+folder (run ci-4). It passed in 21 minutes, a minute over the aim, and its
+floorplan check ran in the router:
+
+.. code-block:: text
+
+   equivalence: morlaix_slice PASS
+   floorplan check: all passed
+   ci: done

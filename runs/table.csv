@@ -25,3 +25,6 @@ signoff-clean-1,2026-12-21,18b57aa,morlaix_slice,make signoff from a clean check
 signoff-clean-1,2026-12-21,18b57aa,morlaix,make signoff from a clean checkout,75.2,0,7.6,0,0,3862,22389,runs/signoff-clean-2.rst
 signoff-clean-2,2026-12-21,46a05f7,morlaix_slice,make signoff from a clean checkout,0.56,0,1.64,0,0,4338,26805,runs/signoff-clean-2.rst
 signoff-clean-2,2026-12-21,46a05f7,morlaix,make signoff from a clean checkout,75.2,0,7.6,0,0,3862,22389,runs/signoff-clean-2.rst
+drc-seed-2,2026-12-21,18b57aa,morlaix_slice,DRC only (second draw of windows),,,,,0,,,runs/signoff-clean-2.rst
+drc-seed-2,2026-12-21,18b57aa,morlaix,DRC only (second draw of windows),,,,,0,,,runs/signoff-clean-2.rst
+ci-4,2026-12-21,c83035d,both,CI from a clean clone (through placement),,,,,,,,runs/signoff-clean-2.rst
