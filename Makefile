@@ -7,7 +7,7 @@ include flow/handoff.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci bench bench-slice mutants early check-floorplan model signoff signoff-slice signoff-top
+.PHONY: all ci ci-parts bench bench-slice mutants early check-floorplan model signoff signoff-slice signoff-top
 
 all: slice top
 
@@ -33,7 +33,12 @@ early: slice-place-detail top-synth
 check-floorplan: slice-check
 
 # Continuous integration
-ci: bench bench-slice slice-equivalence early check-floorplan
+# The two benches and the slice's flow run side by side, each target's
+# output printed in one piece when it ends.
+ci:
+	$(MAKE) -j3 --output-sync=target ci-parts
+
+ci-parts: bench bench-slice slice-equivalence early check-floorplan
 
 # Full sign-off of both levels, slice first
 signoff-slice: slice-final
