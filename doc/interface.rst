@@ -173,7 +173,9 @@ Each channel carries *batches*. A batch is a run of 1 to ``BATCH.max``
 requests that share one key, sent on consecutive cycles with ``ch_valid[c]``
 high throughout. The next batch on the same channel may start in the next
 cycle. Within a batch the requests keep the order in which their port
-accepted them.
+accepted them. Bits ``[64c+63:64c]`` of ``ch_desc`` are 0 in every cycle in
+which ``ch_valid[c]`` is low, except between a fall of ``rst_mp_n`` and the
+next ``clk_mp`` edge.
 
 ``ch_valid[c]`` is high only when channel c has a free queue entry for the
 request. The block holds a credit counter for each channel. It is loaded with
@@ -451,6 +453,9 @@ synchronizer, so the domain leaves reset 2 or 3 of its own cycles after the
 pin rises. ``l2_ready`` and ``ch_valid`` fall as soon as ``rst_mp_n`` falls,
 and ``reg_ack`` and ``pwr_off_ack`` as soon as ``rst_reg_n`` falls, so no
 port completes a transfer in the cycle in which its reset is asserted.
+A pulse that contains no edge of its domain's clock still resets the whole
+domain, and the shortest pulse that the block takes is 0.5 ns on
+``rst_mp_n`` and 2 ns on ``rst_reg_n``.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,34 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Coupling faults for the BIST run
+  // +sram_fault_rise=S and +sram_fault_fall=S place a fault in the pointer
+  // memory of slice S. Bit 15 is a pad bit that traffic always writes 0, so
+  // only BIST can see the fault.
+  reg fault_rise = 1'b0;
+  reg fault_fall = 1'b0;
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    int slice;
+    string name;
+
+    name = $sformatf("%m");
+    if (has_text(name, "u_pointer_sram")) begin
+      if ($value$plusargs("sram_fault_rise=%d", slice) && has_text(name, $sformatf("u_slice%0d.", slice)))
+        fault_rise = 1'b1;
+      if ($value$plusargs("sram_fault_fall=%d", slice) && has_text(name, $sformatf("u_slice%0d.", slice)))
+        fault_fall = 1'b1;
+      if (fault_rise) $display("fault: %s, bit 15 of word 126 rising sets it in word 125", name);
+      if (fault_fall) $display("fault: %s, bit 15 of word 126 falling sets it in word 127", name);
+    end
+  end
+
   // Read the row as it was before this edge
   always @(posedge rclk) begin
     if (ren_in) begin
@@ -25,6 +53,10 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (waddr_in == 7'd126 && wmask_in[15]) begin
+        if (fault_rise && mem[126][15] === 1'b0 && wdata_in[15] === 1'b1) mem[125][15] <= 1'b1;
+        if (fault_fall && mem[126][15] === 1'b1 && wdata_in[15] === 1'b0) mem[127][15] <= 1'b1;
+      end
     end
   end
 

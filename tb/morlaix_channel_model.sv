@@ -66,11 +66,17 @@ module morlaix_channel_model (
     end
   endtask
 
+  // Note a reset pulse that falls between two edges
+  bit reset_pulse = 1'b0;
+
+  always @(negedge rst_mp_n) reset_pulse = 1'b1;
+
   always @(negedge clk_mp) begin
     int paid;
     bit give;
 
-    if (!rst_mp_n) begin
+    if (!rst_mp_n || reset_pulse) begin
+      reset_pulse = 1'b0;
       ch_credit <= 8'h0;
       clear_counts();
     end else begin

@@ -98,6 +98,18 @@ module morlaix_scoreboard
   // A pin that falls exactly at an edge is judged from the next edge on
   realtime     reset_fell = 0.0;
 
+  // A reset pulse may contain no clock edge at all, so note the fall of
+  // the pin itself. ch_desc keeps its value until the first edge after it.
+  bit          reset_pulse = 1'b0;
+  bit          desc_hold = 1'b0;
+
+  always @(negedge rst_mp_n) begin
+    reset_pulse = 1'b1;
+    desc_hold = 1'b1;
+  end
+
+  always @(posedge clk_mp) desc_hold = 1'b0;
+
   task automatic fail(string message);
     errors++;
     if (errors <= 40) $display("error: cycle %0d: %s", cycle, message);
@@ -313,7 +325,8 @@ module morlaix_scoreboard
     logic [2:0] port;
 
     advance_load();
-    if (!rst_mp_n) begin
+    if (!rst_mp_n || reset_pulse) begin
+      reset_pulse = 1'b0;
       reset_cycles++;
 
       // Outputs fall with the pin, except in the power-on reset, where the
@@ -376,6 +389,15 @@ module morlaix_scoreboard
         window_cycles++;
         window_beats += $countones(ch_valid);
       end
+    end
+  end
+
+  // Check ch_desc on every channel without ch_valid
+  always @(negedge clk_mp) begin
+    if (started && !desc_hold) begin
+      for (int c = 0; c < 8; c++)
+        if (ch_valid[c] !== 1'b1 && ch_desc[64*c +: 64] !== 64'h0)
+          fail($sformatf("channel %0d: ch_desc %016h without ch_valid", c, ch_desc[64*c +: 64]));
     end
   end
 

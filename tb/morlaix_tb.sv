@@ -325,6 +325,16 @@ module morlaix_tb;
   // A pin that falls exactly at an edge is judged from the next edge on
   realtime reg_reset_fell = 0.0;
 
+  // Count clk_reg edges since rst_reg_n rose. The domain is in reset for
+  // the first two, and a read needs two more once the block takes it.
+  localparam int REG_FIRST_ACK_EDGE = 4;
+  int reg_edges_since_release = 1000;
+
+  always @(posedge rst_reg_n) reg_edges_since_release = 0;
+
+  always @(posedge clk_reg)
+    if (rst_reg_n && reg_edges_since_release < 1000) reg_edges_since_release++;
+
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     int edges = 0;
@@ -475,6 +485,8 @@ module morlaix_tb;
       reg_reset_cycles = 0;
       if (reg_checks_on) begin
         if (reg_ack === 1'b1 && req_at_edge !== 1'b1) fail("reg_ack without a request");
+        if (reg_ack === 1'b1 && reg_edges_since_release < REG_FIRST_ACK_EDGE)
+          fail($sformatf("reg_ack %0d clk_reg edges after rst_reg_n rose", reg_edges_since_release));
         if (reg_ack === 1'b1 && previous_ack === 1'b1) fail("reg_ack high for two cycles");
         if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h without reg_ack", reg_rdata));
         if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack unknown");
@@ -627,6 +639,32 @@ module morlaix_tb;
     // Release early in a cycle, so the next access meets the first edge
     @(posedge clk_reg);
     #(period_reg * real'(random_below(35) + 5) / 100.0);
+    rst_reg_n = 1'b1;
+    reg_reset_recent = 1'b1;
+  endtask
+
+  // Pulse rst_mp_n for 0.5 ns between a rising and a falling clk_mp edge
+  task automatic pulse_reset_mp();
+    @(posedge clk_mp);
+    #(0.02);
+    $display("test: 0.5 ns clk_mp reset pulse after edge %0d, ports %02h ready, channels %02h busy", cycle,
+             l2_ready, ch_valid);
+    sb.reset_fell = $realtime;
+    rst_mp_n = 1'b0;
+    #(0.5);
+    rst_mp_n = 1'b1;
+    channels.limit = regs.credit;
+  endtask
+
+  // Pulse rst_reg_n for 2 ns early in a clk_reg cycle, so that the next
+  // access meets the first edge after it
+  task automatic pulse_reset_reg();
+    @(posedge clk_reg);
+    #(1.5);
+    $display("test: 2 ns clk_reg reset pulse at cycle %0d", cycle);
+    reg_reset_fell = $realtime;
+    rst_reg_n = 1'b0;
+    #(2.0);
     rst_reg_n = 1'b1;
     reg_reset_recent = 1'b1;
   endtask
@@ -1804,11 +1842,15 @@ module morlaix_tb;
       valid_pct[p] = 80;
     end
     wait_cycles(50);
-    reset_mp(4);
+    pulse_reset_mp();
+
+    // Keep offering across the first cycles after the pulse
+    wait_cycles(2);
     stop_traffic();
     port_queue[0].delete();
     channels.frozen = 1'b0;
-    wait_ready(8'hFF, 400, "after the clk_mp reset with slice 0 full");
+    wait_ready(8'hFF, 400, "after the clk_mp reset pulse with slice 0 full");
+    check_status_on("after the clk_mp reset pulse");
     sb.resume_bound();
 
     fill_store("after a clk_mp reset");
@@ -1873,6 +1915,13 @@ module morlaix_tb;
     check_all_registers();
     check_status_on("after clk_reg reset");
     wait_cycles(500);
+
+    // Read in the first cycle after a pulse that holds no clk_reg edge
+    pulse_reset_reg();
+    check_register(REG_AGE);
+    check_all_registers();
+    check_status_on("after the clk_reg reset pulse");
+    wait_cycles(300);
 
     // Hold credits so that a mask change stays pending across the reset
     $display("test: clk_reg reset during a pending mask change");
@@ -2018,6 +2067,12 @@ module morlaix_tb;
   // ports at 80% on a few rows give a high load.
   task automatic test_bist();
     logic [31:0] status;
+    logic [7:0]  faulty = 8'h0;
+    int          slice;
+
+    // Slices whose SRAM model carries a coupling fault
+    if ($value$plusargs("sram_fault_rise=%d", slice)) faulty[slice] = 1'b1;
+    if ($value$plusargs("sram_fault_fall=%d", slice)) faulty[slice] = 1'b1;
 
     pool_rows = 5;
     pool_banks = 2;
@@ -2028,8 +2083,8 @@ module morlaix_tb;
     drain_all("BIST");
     write_register(REG_CTRL, 32'h3);
     wait_status(32'h0000_FF00, 32'h0000_FF00, 600, "BIST done", status);
-    $display("test: BIST done, STATUS %08h at cycle %0d", status, cycle);
-    if (status[23:16] !== 8'h0) fail($sformatf("BIST fail %02h", status[23:16]));
+    $display("test: BIST done, STATUS %08h at cycle %0d, faulty memories in slices %02h", status, cycle, faulty);
+    if (status[23:16] !== faulty) fail($sformatf("BIST fail %02h, expected %02h", status[23:16], faulty));
     if (status[7:0] !== 8'hFF) fail($sformatf("STATUS idle %02h during BIST", status[7:0]));
     write_register(REG_CTRL, 32'h1);
     wait_status(32'h00FF_FF00, 32'h0, 6, "BIST cleared", status);
