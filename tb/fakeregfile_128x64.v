@@ -27,7 +27,7 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
-  initial begin
+  initial begin : arm_faults
     int slice;
     string name;
 
