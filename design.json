@@ -70,7 +70,7 @@
    "+test=reg_reset +seed=6",
    "+test=power +seed=7",
    "+test=masks +seed=8",
-   "+test=bist +seed=9 +sram_fault_fall=0 +sram_fault_rise=7",
+   "+test=bist +seed=9 +sram_fault_fall=0 +sram_fault_rise=7 +sram_fault_from_ns=4000",
    "+test=five_rows +seed=10",
    "+test=random_hash +seed=11",
    "+test=limits +seed=12"

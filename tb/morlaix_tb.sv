@@ -507,6 +507,36 @@ module morlaix_tb;
     end
   end
 
+  // pwr_off_ack in normal operation
+  // The clk_mp side lowers the ack before it opens the ports, but the ack
+  // still has to cross into clk_reg (two synchronizer stages and the output
+  // register). The check therefore starts at the fourth clk_reg edge after
+  // the ports first open following a clk_mp reset or a power-up, and stops
+  // when rst_mp_n falls or the testbench raises pwr_off_req.
+  localparam int ACK_SETTLE_EDGES = 4;
+  bit ports_opened = 1'b0;
+  int edges_since_open = 0;
+
+  always @(negedge rst_mp_n) ports_opened = 1'b0;
+
+  always @(negedge clk_mp) begin
+    if (!rst_mp_n || pwr_off_req) begin
+      ports_opened = 1'b0;
+    end else if (reg_checks_on && !ports_opened && l2_ready != 8'h0) begin
+      ports_opened = 1'b1;
+      edges_since_open = 0;
+    end
+  end
+
+  always @(posedge clk_reg)
+    if (ports_opened && edges_since_open < 1000) edges_since_open++;
+
+  always @(negedge clk_reg) begin
+    if (reg_checks_on && ports_opened && !pwr_off_req && edges_since_open >= ACK_SETTLE_EDGES && pwr_off_ack !== 1'b0)
+      fail($sformatf("pwr_off_ack %b in normal operation, %0d clk_reg edges after the ports opened", pwr_off_ack,
+                     edges_since_open));
+  end
+
   // Unknown values on the clk_mp outputs
   always @(negedge clk_mp) begin
     if (reg_checks_on && rst_mp_n) begin
@@ -2063,34 +2093,56 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
-  // Memory BIST from the register port, between bursts of traffic. Eight
-  // ports at 80% on a few rows give a high load.
-  task automatic test_bist();
+  // Run BIST from drained ports and compare bist_fail
+  task automatic run_bist(logic [7:0] expected, string what);
     logic [31:0] status;
-    logic [7:0]  faulty = 8'h0;
-    int          slice;
+
+    $display("test: memory BIST (%s)", what);
+    drain_all("BIST");
+    write_register(REG_CTRL, 32'h3);
+    wait_status(32'h0000_FF00, 32'h0000_FF00, 600, {what, ": BIST done"}, status);
+    $display("test: BIST done, STATUS %08h at cycle %0d (%0.1f ns), expected fail %02h", status, cycle, $realtime,
+             expected);
+    if (status[23:16] !== expected) fail($sformatf("%s: BIST fail %02h, expected %02h", what, status[23:16], expected));
+    if (status[7:0] !== 8'hFF) fail($sformatf("%s: STATUS idle %02h during BIST", what, status[7:0]));
+    write_register(REG_CTRL, 32'h1);
+    wait_status(32'h00FF_FF00, 32'h0, 6, {what, ": BIST cleared"}, status);
+    undrain();
+    wait_ready(8'hFF, 200, {what, ": after BIST"});
+    check_status_on({what, ": after BIST"});
+  endtask
+
+  // Memory BIST from the register port, between bursts of traffic. Eight
+  // ports at 80% on a few rows give a high load. The first BIST runs on
+  // fault-free memories and must pass in every slice. The faults appear at
+  // +sram_fault_from_ns, and a second BIST must then fail in exactly the
+  // faulty slices.
+  task automatic test_bist();
+    logic [7:0] faulty = 8'h0;
+    int         slice;
+    real        fault_from_ns = 0.0;
 
     // Slices whose SRAM model carries a coupling fault
     if ($value$plusargs("sram_fault_rise=%d", slice)) faulty[slice] = 1'b1;
     if ($value$plusargs("sram_fault_fall=%d", slice)) faulty[slice] = 1'b1;
+    void'($value$plusargs("sram_fault_from_ns=%f", fault_from_ns));
+    $display("test: faulty memories in slices %02h from %0.1f ns", faulty, fault_from_ns);
 
     pool_rows = 5;
     pool_banks = 2;
     set_traffic(MODE_RANDOM, 80);
     wait_cycles(400);
 
-    $display("test: memory BIST");
-    drain_all("BIST");
-    write_register(REG_CTRL, 32'h3);
-    wait_status(32'h0000_FF00, 32'h0000_FF00, 600, "BIST done", status);
-    $display("test: BIST done, STATUS %08h at cycle %0d, faulty memories in slices %02h", status, cycle, faulty);
-    if (status[23:16] !== faulty) fail($sformatf("BIST fail %02h, expected %02h", status[23:16], faulty));
-    if (status[7:0] !== 8'hFF) fail($sformatf("STATUS idle %02h during BIST", status[7:0]));
-    write_register(REG_CTRL, 32'h1);
-    wait_status(32'h00FF_FF00, 32'h0, 6, "BIST cleared", status);
-    undrain();
-    wait_ready(8'hFF, 200, "after BIST");
-    check_status_on("after BIST");
+    run_bist(8'h00, "fault-free");
+    if (faulty != 8'h0 && $realtime >= fault_from_ns)
+      fail($sformatf("fault-free BIST ended at %0.1f ns, not before the faults at %0.1f ns", $realtime, fault_from_ns));
+    wait_cycles(600);
+
+    // Keep the traffic going until the faults are in place
+    while ($realtime < fault_from_ns) @(negedge clk_mp);
+    wait_cycles(100);
+
+    run_bist(faulty, "faulty");
     wait_cycles(600);
     stop_traffic();
   endtask
