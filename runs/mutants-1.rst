@@ -40,3 +40,76 @@ and after a clk_mp reset. The slice's draw then caught 28 of 30 over all
 modules and 20 of 20 in control logic, and the top's stayed at 26 of 30 and
 20 of 20. The two slice survivors change only how BIST behaves on a faulty
 memory, which the bench cannot make from the block's ports.
+
+mutants-4
+---------
+
+Run signoff-clean-2 left four survivors in the top's draw and two in the
+slice's. Three of them change only what BIST reports on a faulty memory,
+and one bypasses the ``clk_mp`` reset synchronizer:
+
+.. code-block:: text
+
+   survivor 6 (slice):  rtl/slice_bist.v:137: u_store.u_bist.bist_fail stuck at 0
+   survivor 20 (slice): rtl/slice_bist.v:79: bit 2 of the value after 'end else if (element != 3'd5) begin' stuck at 0
+   survivor 29 (top):   rtl/slice_bist.v:90: u_slice0.u_store.u_bist.flush_left[1] stuck at 0 in 'flush_left == 2'd0'
+   survivor 16 (top):   rtl/cell_reset_sync.v:31: u_reset_sync_mp.scan_mode stuck at 1
+
+The SRAM model now takes two coupling faults by plusarg, on a pad bit of the
+pointer memory that traffic never sets, and the ``bist`` run expects a fail
+from exactly the faulty slices. ``mp_reset`` gives one of its resets as a
+0.5 ns pulse of ``rst_mp_n`` between two clock edges, which a bypassed
+synchronizer misses, and ``reg_reset`` does the same with a 2 ns pulse of
+``rst_reg_n``. The bench also checks that ``ch_desc`` is 0 without
+``ch_valid``, as the interface specification now states. The RTL is
+unchanged.
+
+With the rise fault first in slice 1, a new survivor appeared: the pointer
+pad bits of slice 1 written as 1 during BIST, which made slice 1 fail where
+a fail was expected anyway. With the rise fault in slice 7 (commit
+3a1a29d) the top's draw caught 28 of 30 and the slice's 30 of 30, each with
+20 of 20 in control logic, and the gate-level runs of both levels passed.
+
+mutants-5
+---------
+
+An RTL fault that made BIST of a faulty slice fail by itself was still
+hidden. The ``bist`` run now runs BIST twice, first on fault-free memories,
+where every slice must pass, and again once the faults have appeared
+(``+sram_fault_from_ns``). The bench also checks that ``pwr_off_ack`` stays
+0 in normal operation. A copy of the RTL that writes the pad bits of slice 0
+as 1 during BIST now fails the first BIST, and one whose ``pwr_off_ack``
+register loads 1 fails every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - signoff-clean-2
+     - mutants-5 (commit 5f0f0a1)
+   * - top, all modules
+     - 26 of 30
+     - 28 of 30
+   * - top, control logic
+     - 20 of 20
+     - 20 of 20
+   * - slice, all modules
+     - 28 of 30
+     - 30 of 30
+   * - slice, control logic
+     - 20 of 20
+     - 20 of 20
+
+The two survivors of the top are the clamp enable of slice 4 stuck open and
+the test pin of slice 4's descriptor clock gate stuck at 1, for the reasons
+in *Testbench failures*. The bench's twelve runs took 16.6 s of the 40 s
+allowed, and the gate-level runs passed on both netlists of both levels.
+
+ci-5
+----
+
+CI now runs its targets in one make with three jobs, so the two benches
+and the slice's flow overlap. From a clean clone of commit e6da950 with an
+empty home folder it passed in 10 min 31 s, against 21 min for ci-4, while
+a bench run shared the machine.

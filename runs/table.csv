@@ -28,3 +28,6 @@ signoff-clean-2,2026-12-21,46a05f7,morlaix,make signoff from a clean checkout,75
 drc-seed-2,2026-12-21,18b57aa,morlaix_slice,DRC only (second draw of windows),,,,,0,,,runs/signoff-clean-2.rst
 drc-seed-2,2026-12-21,18b57aa,morlaix,DRC only (second draw of windows),,,,,0,,,runs/signoff-clean-2.rst
 ci-4,2026-12-21,c83035d,both,CI from a clean clone (through placement),,,,,,,,runs/signoff-clean-2.rst
+ci-5,2026-12-21,e6da950,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
+mutants-4,2026-12-21,3a1a29d,both,"bench, coverage, mutants, gate-level runs",,,,,,,,runs/mutants-1.rst
+mutants-5,2026-12-21,5f0f0a1,both,"bench, coverage, mutants, gate-level runs",,,,,,,,runs/mutants-1.rst
