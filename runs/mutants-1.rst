@@ -113,3 +113,12 @@ CI now runs its targets in one make with three jobs, so the two benches
 and the slice's flow overlap. From a clean clone of commit e6da950 with an
 empty home folder it passed in 10 min 31 s, against 21 min for ci-4, while
 a bench run shared the machine.
+
+ci-6
+----
+
+At commit 43c20f2, with the bench of run mutants-5, CI passed from a clean
+clone with an empty home folder in 11 min 23 s, while run signoff-clean-3
+shared the machine. The top's bench, coverage and mutant checks took the
+longest (mutants 621 s), and the slice's flow, equivalence check, early
+sign-off and floorplan check ran beside them.

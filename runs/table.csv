@@ -31,3 +31,4 @@ ci-4,2026-12-21,c83035d,both,CI from a clean clone (through placement),,,,,,,,ru
 ci-5,2026-12-21,e6da950,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 mutants-4,2026-12-21,3a1a29d,both,"bench, coverage, mutants, gate-level runs",,,,,,,,runs/mutants-1.rst
 mutants-5,2026-12-21,5f0f0a1,both,"bench, coverage, mutants, gate-level runs",,,,,,,,runs/mutants-1.rst
+ci-6,2026-12-21,43c20f2,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
