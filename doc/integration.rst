@@ -129,6 +129,13 @@ point, which are the reset and clock-crossing bounds of the top, so arcs
 from ``rst_mp_n`` and ``rst_reg_n`` can read tighter in the model than in the
 block's own timing.
 
+Each timing model is written in a session that loads its corner alone,
+because with several corners loaded every model gets the slow corner's
+clock-to-output delays, which would hide hold misses at the level above.
+The slice's models show each corner's own delays: from ``clk_mp`` to a
+rising ``dsc_valid``, at the sharpest clock edge and the smallest load, they
+give 259 ps at SS, 194 ps at TT and 157 ps at FF (run signoff-clean-4).
+
 Floorplan at chip level
 -----------------------
 

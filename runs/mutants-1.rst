@@ -118,7 +118,7 @@ ci-6
 ----
 
 At commit 43c20f2, with the bench of run mutants-5, CI passed from a clean
-clone with an empty home folder in 11 min 23 s, while run signoff-clean-3
-shared the machine. The top's bench, coverage and mutant checks took the
-longest (mutants 621 s), and the slice's flow, equivalence check, early
-sign-off and floorplan check ran beside them.
+clone with an empty home folder in 11 min 23 s, while a ``make signoff`` run
+of the same RTL shared the machine. The top's bench, coverage and mutant
+checks took the longest (mutants 621 s), and the slice's flow, equivalence
+check, early sign-off and floorplan check ran beside them.

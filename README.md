@@ -10,7 +10,7 @@ on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
 ![Top level after routing](doc/images/morlaix.png)
 
-The top level after routing (run signoff-clean-2): seven slices in the north
+The top level after routing (run signoff-clean-4): seven slices in the north
 row, slice 7 under the north-east keep-out, and the top's logic in the south
 band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
 pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
@@ -19,49 +19,54 @@ and `top-final-picture`).
 ## Status
 
 The design is signed off at both levels. `make signoff`, run in one piece
-from a clean checkout of commit 46a05f7 (run signoff-clean-2, 1 h 47 min),
-rebuilt both levels to GDS, gave `SIGNOFF PASS` for the slice and for the
-top, and passed every one of the project's own checks. Every figure in the
-table comes from that run. The same run at commit 18b57aa (signoff-clean-1)
-gave the same layouts and figures. CI passed on the landing of commit
-18b57aa in 17 minutes.
+from a clean checkout of commit bb9d42a on a machine with no earlier results
+(run signoff-clean-4, 2 h 08 min), rebuilt both levels to GDS, gave
+`SIGNOFF PASS` for the slice and for the top, and passed every one of the
+project's own checks. Every figure in the table below comes from that run.
+Runs signoff-clean-1 and signoff-clean-2, at earlier commits with the same
+RTL and layout scripts, gave the same figures, and signoff-clean-2 drew the
+same pictures. CI passed on commit 43c20f2 in
+11 minutes (run ci-6).
 
-| target | limit | measured | run (commit) |
-|---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | signoff-clean-2 (46a05f7) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | signoff-clean-2 (46a05f7) |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | signoff-clean-2 (46a05f7) |
-| throughput, workload run | at least 90% | 96.4% | signoff-clean-2, bench workload (46a05f7) |
-| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | signoff-clean-2 (46a05f7) |
-| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | signoff-clean-2 (46a05f7) |
-| slice utilization | 53% | 55.8% | signoff-clean-2 (46a05f7) |
-| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | signoff-clean-2 (46a05f7) |
-| channels between slices | at most 12 um | 11.88 um | signoff-clean-2 (46a05f7) |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | signoff-clean-2 (46a05f7) |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | signoff-clean-2 (46a05f7) |
-| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | signoff-clean-2 (46a05f7) |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 (DRC on sampled windows) | signoff-clean-2 (46a05f7) |
-| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | signoff-clean-2 (46a05f7) |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | signoff-clean-2 (46a05f7) |
-| BIST from the register port on the final netlists | no fail | pass | signoff-clean-2 (46a05f7) |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | signoff-clean-2 (46a05f7) |
-| scan shift through every chain | every chain | 35 of 35 | signoff-clean-2 (46a05f7) |
+| target | limit | measured |
+|---|---|---|
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF |
+| throughput, workload run | at least 90% | 96.4% |
+| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) |
+| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed |
+| slice utilization | 53% | 55.8% |
+| SLVT share per level | at most 28% | slice 5.8%, top 23.1% |
+| channels between slices | at most 12 um | 11.88 um |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% |
+| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 (DRC on sampled windows) |
+| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass |
+| BIST from the register port on the final netlists | no fail | pass |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) |
+| scan shift through every chain | every chain | 35 of 35 |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
-lists the two later changes and their reasons).
+lists the two later changes and their reasons). The testbench changed after
+that, and the RTL did not.
 
 Closed: the specification and its review, the protocol models (run
 model-2), the RTL of both levels, the testbench (all twelve runs pass;
 coverage and both mutant draws pass), the constraints of every mode, both
 layouts with their hand-off views (`make handoff`), and sign-off at both
 levels. Open, and listed here rather than in `signoff/pending` because no
-check fails on them: four mutants of the top and two of the slice survive
-the bench (see *Testbench failures*), the latency bound of *Interface* is
-checked only for the traffic that the bench drives, the SRAM figures are
+check fails on them: two mutants of the top survive the bench, the clamp
+enable of slice 4 stuck open and the test pin of slice 4's descriptor clock
+gate stuck at 1 (see *Testbench failures*), the latency bound of *Interface*
+is checked only for the traffic that the bench drives, the SRAM figures are
 estimates, because the kit's SRAM has a typical-only timing view and no
 layout, and DRC is judged on sampled windows of each die (36 of the slice's
 120 and 292 of the top's 1,458 in sign-off, with a second draw of each in
-run signoff-clean-2), so part of each die was not checked.
+run drc-seed-2), so part of each die was not checked.
 
 ## Using the repository
 
@@ -73,8 +78,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of both levels, the slice flow through detailed placement with the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
-the floorplan check. From a clean checkout of commit c83035d, with an empty
-home folder, it took 21 minutes and passed (run ci-4).
+the floorplan check. It runs these targets in one make with three jobs,
+and prints each target's output in one piece when it ends. From a clean
+checkout of commit 43c20f2, with an empty home folder, it took 11 minutes
+and passed (run ci-6), while another run shared the machine.
 
 | command | what it does |
 |---|---|
@@ -86,7 +93,7 @@ home folder, it took 21 minutes and passed (run ci-4).
 | `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` (1 h 47 min, up to 17 GB) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` (about 2 hours, up to 18 GB) |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level counts as signed off. The tools that each
