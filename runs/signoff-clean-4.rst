@@ -76,7 +76,7 @@ The run took 2 h 08 min of wall time, and the largest process held 17.6 GB.
 By the files' write times, the flow of both levels to GDS and pictures took
 5 minutes, the slice's sign-off 19, the top's 99 and ``make checks`` 6. The
 top's sign-off took 26 minutes longer than in signoff-clean-2 because the
-extra DRC draws below ran on 8 further threads beside it.
+further DRC draws of both levels ran on 8 more threads beside it.
 
 Hand-off views
 --------------
