@@ -122,3 +122,11 @@ clone with an empty home folder in 11 min 23 s, while a ``make signoff`` run
 of the same RTL shared the machine. The top's bench, coverage and mutant
 checks took the longest (mutants 621 s), and the slice's flow, equivalence
 check, early sign-off and floorplan check ran beside them.
+
+ci-7
+----
+
+At commit ceb0e15, on a new machine, CI passed from a clean clone with an
+empty home folder in 13 min 31 s, while DRC runs on 12 threads shared the
+machine. Its mutant checks took 421 s for the slice and 722 s for the top,
+and its equivalence check of the placed slice passed.

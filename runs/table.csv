@@ -34,3 +34,4 @@ mutants-5,2026-12-21,5f0f0a1,both,"bench, coverage, mutants, gate-level runs",,,
 ci-6,2026-12-21,43c20f2,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 signoff-clean-4,2026-12-21,bb9d42a,morlaix_slice,make signoff from a clean checkout,0.56,0,1.64,0,0,4338,26805,runs/signoff-clean-4.rst
 signoff-clean-4,2026-12-21,bb9d42a,morlaix,make signoff from a clean checkout,75.2,0,7.6,0,0,3862,22389,runs/signoff-clean-4.rst
+ci-7,2026-12-21,ceb0e15,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst

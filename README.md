@@ -25,8 +25,8 @@ from a clean checkout of commit bb9d42a on a machine with no earlier results
 project's own checks. Every figure in the table below comes from that run.
 Runs signoff-clean-1 and signoff-clean-2, at earlier commits with the same
 RTL and layout scripts, gave the same figures, and signoff-clean-2 drew the
-same pictures. CI passed on commit 43c20f2 in
-11 minutes (run ci-6).
+same pictures. CI passed on commit ceb0e15 in
+14 minutes (run ci-7).
 
 | target | limit | measured |
 |---|---|---|
@@ -80,8 +80,8 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
 the floorplan check. It runs these targets in one make with three jobs,
 and prints each target's output in one piece when it ends. From a clean
-checkout of commit 43c20f2, with an empty home folder, it took 11 minutes
-and passed (run ci-6), while another run shared the machine.
+checkout of commit ceb0e15, with an empty home folder, it took 13 min 31 s
+and passed (run ci-7), while 12 threads of DRC runs shared the machine.
 
 | command | what it does |
 |---|---|
