@@ -78,6 +78,88 @@ By the files' write times, the flow of both levels to GDS and pictures took
 top's sign-off took 26 minutes longer than in signoff-clean-2 because the
 further DRC draws of both levels ran on 8 more threads beside it.
 
+Further DRC windows
+-------------------
+
+The DRC check samples windows of 10 um: 36 of the slice's 120 and 292 of the
+top's 1,458. On this run's layouts, the slice's check also ran alone with
+``--seed`` 2, 3, 4 and 5, and the top's with ``--seed`` 3 and 4, each drawing
+other windows (run drc-seeds-4). Every draw passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - result
+     - markers in rules that stock blocks break too
+     - time (s)
+   * - slice
+     - sign-off (seed 0)
+     - 36 of 120
+     - pass
+     - 14,200 in 11 rules
+     - 609
+   * - slice
+     - seed 2
+     - 36 of 120
+     - pass
+     - 15,082 in 12 rules
+     - 1,968
+   * - slice
+     - seed 3
+     - 36 of 120
+     - pass
+     - 15,564 in 10 rules
+     - 1,916
+   * - slice
+     - seed 4
+     - 36 of 120
+     - pass
+     - 14,527 in 12 rules
+     - 1,854
+   * - slice
+     - seed 5
+     - 36 of 120
+     - pass
+     - 14,885 in 12 rules
+     - 1,833
+   * - top
+     - sign-off (seed 0)
+     - 292 of 1,458
+     - pass
+     - 969,327 in 19 rules
+     - 5,916
+   * - top
+     - seed 3
+     - 292 of 1,458
+     - pass
+     - 984,068 in 19 rules
+     - 11,026
+   * - top
+     - seed 4
+     - 292 of 1,458
+     - pass
+     - 985,103 in 19 rules
+     - 11,191
+
+Each slice draw ran on 2 threads and each top draw on 4, all beside other
+runs, so their times are longer than alone. The slice's seed 2 draw gave the
+same 15,082 markers as its draw on the layouts of signoff-clean-1.
+
+Windows of two draws may coincide. The distinct windows were counted from
+the position of each window's cut of the GDS, with the die divided into the
+check's tiles. By that count, 87 of the slice's 120 windows and 551 of the
+top's 1,458 were drawn at least once. The count can be a few windows off,
+because a window whose shapes lie mostly beyond its edge is placed on the
+next tile (one window of the slice's draws and seven of the top's share a
+tile with another of their own draw). So about 33 of the slice's windows,
+and about 900 of the top's (at least 582, which three draws of 292 can't
+reach), were not checked by these runs. The top's draw with seed 2 on the
+layouts of signoff-clean-1 is not in this count, because its windows were
+not kept.
+
 Hand-off views
 --------------
 

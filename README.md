@@ -64,9 +64,10 @@ enable of slice 4 stuck open and the test pin of slice 4's descriptor clock
 gate stuck at 1 (see *Testbench failures*), the latency bound of *Interface*
 is checked only for the traffic that the bench drives, the SRAM figures are
 estimates, because the kit's SRAM has a typical-only timing view and no
-layout, and DRC is judged on sampled windows of each die (36 of the slice's
-120 and 292 of the top's 1,458 in sign-off, with a second draw of each in
-run drc-seed-2), so part of each die was not checked.
+layout, and DRC is judged on sampled windows of each die. Sign-off checks 36
+of the slice's 120 windows and 292 of the top's 1,458, and further draws on
+the layouts of signoff-clean-4 (run drc-seeds-4) raise this to about 87 of
+the slice's and 551 of the top's, so part of each die was not checked.
 
 ## Using the repository
 
