@@ -83,8 +83,8 @@ Further DRC windows
 
 The DRC check samples windows of 10 um: 36 of the slice's 120 and 292 of the
 top's 1,458. On this run's layouts, the slice's check also ran alone with
-``--seed`` 2, 3, 4 and 5, and the top's with ``--seed`` 3 and 4, each drawing
-other windows (run drc-seeds-4). Every draw passed.
+``--seed`` 2, 3, 4 and 5, and the top's with ``--seed`` 3, 4, 5 and 6, each
+drawing other windows (run drc-seeds-4). Every draw passed.
 
 .. list-table::
    :header-rows: 1
@@ -143,22 +143,34 @@ other windows (run drc-seeds-4). Every draw passed.
      - pass
      - 985,103 in 19 rules
      - 11,191
+   * - top
+     - seed 5
+     - 292 of 1,458
+     - pass
+     - 1,020,644 in 19 rules
+     - 5,806
+   * - top
+     - seed 6
+     - 292 of 1,458
+     - pass
+     - 993,342 in 19 rules
+     - 6,043
 
-Each slice draw ran on 2 threads and each top draw on 4, all beside other
-runs, so their times are longer than alone. The slice's seed 2 draw gave the
+Each slice draw ran on 2 threads, the top's seeds 3 and 4 on 4 threads
+beside the sign-off, and seeds 5 and 6 on 7 threads each after it, so the
+times are longer than alone. The slice's seed 2 draw gave the
 same 15,082 markers as its draw on the layouts of signoff-clean-1.
 
 Windows of two draws may coincide. The distinct windows were counted from
 the position of each window's cut of the GDS, with the die divided into the
-check's tiles. By that count, 87 of the slice's 120 windows and 551 of the
+check's tiles. By that count, 87 of the slice's 120 windows and 720 of the
 top's 1,458 were drawn at least once. The count can be a few windows off,
 because a window whose shapes lie mostly beyond its edge is placed on the
-next tile (one window of the slice's draws and seven of the top's share a
-tile with another of their own draw). So about 33 of the slice's windows,
-and about 900 of the top's (at least 582, which three draws of 292 can't
-reach), were not checked by these runs. The top's draw with seed 2 on the
-layouts of signoff-clean-1 is not in this count, because its windows were
-not kept.
+next tile (one window of the slice's draws and 14 of the top's share a tile
+with another of their own draw). So about 33 of the slice's windows and about
+740 of the top's were not checked by these runs. The top's draw with seed 2
+on the layouts of signoff-clean-1 is not in this count, because its windows
+were not kept.
 
 Hand-off views
 --------------

@@ -67,7 +67,7 @@ estimates, because the kit's SRAM has a typical-only timing view and no
 layout, and DRC is judged on sampled windows of each die. Sign-off checks 36
 of the slice's 120 windows and 292 of the top's 1,458, and further draws on
 the layouts of signoff-clean-4 (run drc-seeds-4) raise this to about 87 of
-the slice's and 551 of the top's, so part of each die was not checked.
+the slice's and 720 of the top's, so part of each die was not checked.
 
 ## Using the repository
 
