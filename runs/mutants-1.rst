@@ -130,3 +130,11 @@ At commit ceb0e15, on a new machine, CI passed from a clean clone with an
 empty home folder in 13 min 31 s, while DRC runs on 12 threads shared the
 machine. Its mutant checks took 421 s for the slice and 722 s for the top,
 and its equivalence check of the placed slice passed.
+
+ci-8
+----
+
+CI now installs grep, sed and findutils too, since the make rules call them.
+At commit e04ad6d, CI passed from a clean clone with an empty home folder in
+11 min 0 s, with nothing else running on the machine. Its mutant checks took
+308 s for the slice and 577 s for the top.

@@ -37,3 +37,4 @@ signoff-clean-4,2026-12-21,bb9d42a,morlaix,make signoff from a clean checkout,75
 ci-7,2026-12-21,ceb0e15,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 drc-seeds-4,2026-12-21,bb9d42a,morlaix_slice,"DRC only (draws 2, 3, 4 and 5 of windows)",,,,,0,,,runs/signoff-clean-4.rst
 drc-seeds-4,2026-12-21,bb9d42a,morlaix,"DRC only (draws 3, 4, 5 and 6 of windows)",,,,,0,,,runs/signoff-clean-4.rst
+ci-8,2026-12-21,e04ad6d,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
