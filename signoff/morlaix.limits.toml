@@ -65,3 +65,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min = 90
+
+# outline at RTL freeze: 534.38 x 267.30 um, a 2:1 die sized from slices at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 142850

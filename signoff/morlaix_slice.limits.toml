@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 55.08 x 198.45 um, the core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10935
