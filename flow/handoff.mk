@@ -23,64 +23,85 @@ HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE)/morlaix_slice, .gds .lef $(HA
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/morlaix, .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
   $(TOP_MODES:%=.%.sdc) .upf _bumps.csv)
 
+# Release label of every hand-off file
+# The tools write into the raw folders, and each file is copied from there
+# with a first comment that names the release, the run and the commit. The
+# label is part of the copy's command line, so a new run name or commit
+# relabels every file while the raw files stay.
+HANDOFF_RUN ?= unnamed
+HANDOFF_RAW = $(HANDOFF_STAGES)/raw
+RAW_SLICE = $(HANDOFF_RAW)/morlaix_slice
+RAW_TOP = $(HANDOFF_RAW)/morlaix
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain),+changes)
+HANDOFF_LABEL = Morlaix-SIL release $(RELEASE), run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
+
+# Label the files of one level: $(call handoff_label,FILES)
+handoff_label = for file in $(1); do \
+  raw=$(HANDOFF_RAW)/$${file\#$(HANDOFF)/}; \
+  $(RUN_STAGE) $(HANDOFF_STAGES) label_$$(basename $$file) "$$file" "$$raw flow/label_view.sh" \
+    flow/label_view.sh $$raw $$file "$(HANDOFF_LABEL)" || exit 1; \
+done
+
 .PHONY: handoff handoff-slice handoff-top
 
 # Collect the slice
 # Its abstract and timing views are the ones that the top was built with.
 handoff-slice: slice-gds slice-views
-	@mkdir -p $(HANDOFF_SLICE)
-	@$(call handoff_copy,slice_gds,$(SLICE)/6_final.gds,$(HANDOFF_SLICE)/morlaix_slice.gds)
-	@$(call handoff_copy,slice_lef,$(SLICE_LEF),$(HANDOFF_SLICE)/morlaix_slice.lef)
+	@mkdir -p $(HANDOFF_SLICE) $(RAW_SLICE)
+	@$(call handoff_copy,slice_gds,$(SLICE)/6_final.gds,$(RAW_SLICE)/morlaix_slice.gds)
+	@$(call handoff_copy,slice_lef,$(SLICE_LEF),$(RAW_SLICE)/morlaix_slice.lef)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_copy,slice_lib_$$corner,$(SLICE)/views/morlaix_slice_$$corner.lib,$(HANDOFF_SLICE)/morlaix_slice_$$corner.lib) \
+	  $(call handoff_copy,slice_lib_$$corner,$(SLICE)/views/morlaix_slice_$$corner.lib,$(RAW_SLICE)/morlaix_slice_$$corner.lib) \
 	    || exit 1; \
 	done
-	@$(call handoff_copy,slice_netlist,$(SLICE)/$(HANDOFF_STAGE).v,$(HANDOFF_SLICE)/morlaix_slice.v)
-	@$(RUN_STAGE) $(HANDOFF_STAGES) slice_spef "$(HANDOFF_SLICE)/morlaix_slice.spef" \
+	@$(call handoff_copy,slice_netlist,$(SLICE)/$(HANDOFF_STAGE).v,$(RAW_SLICE)/morlaix_slice.v)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) slice_spef "$(RAW_SLICE)/morlaix_slice.spef" \
 	  "$(SLICE)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
-	  env $(SLICE_HANDOFF_ENV) SPEF_FILE=$(HANDOFF_SLICE)/morlaix_slice.spef \
+	  env $(SLICE_HANDOFF_ENV) SPEF_FILE=$(RAW_SLICE)/morlaix_slice.spef \
 	  $(PNR_RUN) flow/write_spef.tcl
 	@for mode in $(SLICE_MODES); do \
-	  $(RUN_STAGE) $(HANDOFF_STAGES) slice_sdc_$$mode "$(HANDOFF_SLICE)/morlaix_slice.$$mode.sdc" \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) slice_sdc_$$mode "$(RAW_SLICE)/morlaix_slice.$$mode.sdc" \
 	    "$(SLICE)/$(HANDOFF_STAGE).odb $(SLICE_SDC) flow/write_sdc.tcl flow/common.tcl" \
-	    env $(SLICE_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(HANDOFF_SLICE)/morlaix_slice.$$mode.sdc \
+	    env $(SLICE_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(RAW_SLICE)/morlaix_slice.$$mode.sdc \
 	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
 	done
-	@$(call handoff_copy,slice_upf,upf/morlaix_slice.upf,$(HANDOFF_SLICE)/morlaix_slice.upf)
+	@$(call handoff_copy,slice_upf,upf/morlaix_slice.upf,$(RAW_SLICE)/morlaix_slice.upf)
+	@$(call handoff_label,$(HANDOFF_SLICE_FILES))
 
 # Collect the top
 # Each corner's view is written in a session of its own, with the slice's
 # view of the same corner.
 TOP_VIEW_INPUTS = $(TOP)/$(HANDOFF_STAGE).odb flow/top/write_views.tcl flow/common.tcl flow/corners.tcl $(TOP_SDC)
-TOP_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEWS_DIR=$(HANDOFF_TOP)
+TOP_VIEW_ENV = $(TOP_HANDOFF_ENV) VIEWS_DIR=$(RAW_TOP)
 
 handoff-top: top-gds
-	@mkdir -p $(HANDOFF_TOP)
-	@$(call handoff_copy,top_gds,$(TOP)/6_final.gds,$(HANDOFF_TOP)/morlaix.gds)
-	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_SS "$(HANDOFF_TOP)/morlaix_SS.lib $(HANDOFF_TOP)/morlaix.lef" \
+	@mkdir -p $(HANDOFF_TOP) $(RAW_TOP)
+	@$(call handoff_copy,top_gds,$(TOP)/6_final.gds,$(RAW_TOP)/morlaix.gds)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_SS "$(RAW_TOP)/morlaix_SS.lib $(RAW_TOP)/morlaix.lef" \
 	  "$(TOP_VIEW_INPUTS) $(SLICE_LIB_SS)" \
 	  env $(TOP_VIEW_ENV) CORNER=SS $(PNR_RUN) flow/top/write_views.tcl
-	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_TT "$(HANDOFF_TOP)/morlaix_TT.lib" \
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_TT "$(RAW_TOP)/morlaix_TT.lib" \
 	  "$(TOP_VIEW_INPUTS) $(SLICE)/views/morlaix_slice_TT.lib" \
 	  env $(TOP_VIEW_ENV) LIBS="$(TT_LIBS) $(SRAM_LIB) $(SLICE)/views/morlaix_slice_TT.lib" CORNER=TT \
 	  $(PNR_RUN) flow/top/write_views.tcl
-	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_FF "$(HANDOFF_TOP)/morlaix_FF.lib" \
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_FF "$(RAW_TOP)/morlaix_FF.lib" \
 	  "$(TOP_VIEW_INPUTS) $(SLICE)/views/morlaix_slice_FF.lib" \
 	  env $(TOP_VIEW_ENV) LIBS="$(FF_LIBS) $(SRAM_LIB) $(SLICE)/views/morlaix_slice_FF.lib" CORNER=FF \
 	  $(PNR_RUN) flow/top/write_views.tcl
-	@$(call handoff_copy,top_netlist,$(TOP)/$(HANDOFF_STAGE).v,$(HANDOFF_TOP)/morlaix.v)
-	@$(RUN_STAGE) $(HANDOFF_STAGES) top_spef "$(HANDOFF_TOP)/morlaix.spef" \
+	@$(call handoff_copy,top_netlist,$(TOP)/$(HANDOFF_STAGE).v,$(RAW_TOP)/morlaix.v)
+	@$(RUN_STAGE) $(HANDOFF_STAGES) top_spef "$(RAW_TOP)/morlaix.spef" \
 	  "$(TOP)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
-	  env $(TOP_HANDOFF_ENV) SPEF_FILE=$(HANDOFF_TOP)/morlaix.spef \
+	  env $(TOP_HANDOFF_ENV) SPEF_FILE=$(RAW_TOP)/morlaix.spef \
 	  $(PNR_RUN) flow/write_spef.tcl
 	@for mode in $(TOP_MODES); do \
-	  $(RUN_STAGE) $(HANDOFF_STAGES) top_sdc_$$mode "$(HANDOFF_TOP)/morlaix.$$mode.sdc" \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) top_sdc_$$mode "$(RAW_TOP)/morlaix.$$mode.sdc" \
 	    "$(TOP)/$(HANDOFF_STAGE).odb $(TOP_SDC) $(SLICE_LIB_SS) flow/write_sdc.tcl flow/common.tcl" \
-	    env $(TOP_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(HANDOFF_TOP)/morlaix.$$mode.sdc \
+	    env $(TOP_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(RAW_TOP)/morlaix.$$mode.sdc \
 	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
 	done
-	@$(call handoff_copy,top_upf,upf/morlaix.upf,$(HANDOFF_TOP)/morlaix.upf)
-	@$(call handoff_copy,top_bumps,power/bumps.csv,$(HANDOFF_TOP)/morlaix_bumps.csv)
+	@$(call handoff_copy,top_upf,upf/morlaix.upf,$(RAW_TOP)/morlaix.upf)
+	@$(call handoff_copy,top_bumps,power/bumps.csv,$(RAW_TOP)/morlaix_bumps.csv)
+	@$(call handoff_label,$(HANDOFF_TOP_FILES))
 
 # Write the manifest
 # It lists exactly the files above, and stops on any other file in the two
@@ -96,8 +117,10 @@ handoff: handoff-slice handoff-top
 	commit=$$(git rev-parse HEAD); \
 	changed=$$(git status --porcelain); \
 	{ \
-	  echo "Morlaix-SIL hand-off files, written by make handoff"; \
+	  echo "Morlaix-SIL release $(RELEASE) hand-off files, written by make handoff"; \
+	  echo "run $(HANDOFF_RUN)"; \
 	  echo "commit $$commit"; \
+	  echo "label in the first line of every file but the GDS and CSV: $(HANDOFF_LABEL)"; \
 	  if [ -n "$$changed" ]; then \
 	    echo "work tree differs from the commit in:"; \
 	    echo "$$changed" | sed 's/^/  /'; \
