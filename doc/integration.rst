@@ -107,8 +107,13 @@ stops the run with its name. Stage logs are kept in
    * - ``morlaix_slice.upf``
      - power intent, as committed in ``upf/``
 
-``build/handoff/MANIFEST.txt`` gives the SHA-256 of every file above and the
-commit that ``make handoff`` ran on. If the work tree held changed or new
+``build/handoff/MANIFEST.txt`` names the release and the run, and gives the
+SHA-256 of every file above and the commit that ``make handoff`` ran on.
+Every file but the GDS and the bump map also carries that label in a
+comment on its first line (for example ``# Morlaix-SIL release 1.0, run
+release-1.0, commit ...``). The GDS and the CSV take no comment that every
+reader skips, so for them the manifest alone gives the run. A hand-off made
+outside a named run says ``run unnamed``. If the work tree held changed or new
 files against that commit, it lists them, so check that list before you use
 the files. The run stops if either folder holds a file that is not in the
 tables, for example one left by an older hand-off.
@@ -135,6 +140,44 @@ clock-to-output delays, which would hide hold misses at the level above.
 The slice's models show each corner's own delays: from ``clk_mp`` to a
 rising ``dsc_valid``, at the sharpest clock edge and the smallest load, they
 give 259 ps at SS, 194 ps at TT and 157 ps at FF (run signoff-clean-4).
+
+Release 1.0
+-----------
+
+Release 1.0 is the hand-off of run release-1.0, which ``make release``
+rebuilds from a clean checkout (see the README for its commit and figures).
+It leaves the following open, and you should plan for each at chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - what it means for you
+   * - DRC on sampled windows
+     - The sign-off's DRC checks the die in windows of 10 x 10 um and draws a
+       sample of them in each run: 36 of the slice's 120 windows and 292 of
+       the top's 1,458 (run signoff-clean-4). Further draws on the same
+       layouts (run drc-seeds-4) brought the windows checked at least once
+       to about 87 of the slice's and about 720 of the top's. Every window
+       checked was free of markers beyond those that the kit's stock blocks
+       show, but the rest of each die was never checked, so run your chip
+       DRC over the whole block and not only at its boundary.
+   * - two mutants of the top survive
+     - The testbench does not catch the clamp enable of slice 4 stuck open
+       (the RTL slice drives its reset values while it is off, so an open
+       clamp shows nothing in simulation), nor the test enable of slice 4's
+       descriptor clock gate stuck at 1, which changes no output as far as
+       it was analysed but is not proved. The clamp check on the routed
+       database shows every clamp connected and its enable able to close,
+       so the first is a gap of the bench, not of the layout.
+   * - SRAM figures are estimates
+     - The kit's SRAM has a typical-only timing view, derated by 10% at the
+       other corners, and no layout. Paths through the SRAM and the SRAM's
+       part of power and IR drop are estimates.
+   * - latency bound
+     - The latency bound of *Interface* is checked only on the traffic that
+       the testbench drives.
 
 Floorplan at chip level
 -----------------------
