@@ -78,7 +78,7 @@ handoff-top: top-gds
 	@mkdir -p $(HANDOFF_TOP) $(RAW_TOP)
 	@$(call handoff_copy,top_gds,$(TOP)/6_final.gds,$(RAW_TOP)/morlaix.gds)
 	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_SS "$(RAW_TOP)/morlaix_SS.lib $(RAW_TOP)/morlaix.lef" \
-	  "$(TOP_VIEW_INPUTS) $(SLICE_LIB_SS)" \
+	  "$(TOP_VIEW_INPUTS) $(SLICE_LIB_SS) flow/top/write_abstract.tcl" \
 	  env $(TOP_VIEW_ENV) CORNER=SS $(PNR_RUN) flow/top/write_views.tcl
 	@$(RUN_STAGE) $(HANDOFF_STAGES) top_views_TT "$(RAW_TOP)/morlaix_TT.lib" \
 	  "$(TOP_VIEW_INPUTS) $(SLICE)/views/morlaix_slice_TT.lib" \

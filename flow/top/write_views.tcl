@@ -48,7 +48,7 @@ file delete $view_sdc
 
 # Write the abstract
 # Chip routing must not cross the block, whose M8 and M9 carry its grid, so
-# every layer in use is closed but for the pins.
+# every layer in use is closed but for the pins and the keep-out below M8.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  source $::env(FLOW_DIR)/top/write_abstract.tcl
 }
