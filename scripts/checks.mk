@@ -11,7 +11,7 @@ CHECK_TIMEOUT ?= 3600
 FLOORPLAN_CHECK = timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
 
 .PHONY: checks check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
-  check-flat-timing check-targets
+  check-flat-timing check-targets check-abstract
 
 checks: check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
   check-flat-timing check-targets
@@ -46,3 +46,11 @@ check-targets:
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def MACRO_LEFS=$(SLICE_LEF) \
 	  $(FLOORPLAN_CHECK)
 	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/targets.tcl
+
+# The top's hand-off abstract against its keep-out
+# It reads the LEF that make handoff writes, so it stays out of the checks
+# list. ABSTRACT_LEF can name another abstract.
+ABSTRACT_LEF ?= $(HANDOFF_TOP)/morlaix.lef
+
+check-abstract:
+	$(CHECK_ENV) ABSTRACT_LEF=$(ABSTRACT_LEF) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/abstract_check.tcl
