@@ -29,10 +29,9 @@ Hand-off views
        are empty cells in the GDS, and your DRC and LVS must treat the
        macro as a black box.
    * - LEF abstract
-     - outline, pins, power pins, and routing blockages over the whole
-       outline on M1 to M9. The north-east keep-out lies inside those
-       blockages and is not marked on its own, so keep your monitor's
-       placement to the outline that *Plan* gives.
+     - outline, pins, the supply pins on M9, and obstructions over the
+       outline on M1 to M9, with M1 to M7 open over the north-east
+       keep-out (see *North-east keep-out*)
    * - Liberty
      - timing model of the block at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
        and FF (0.77 V, 0 C). The SRAM has a typical-only model and is
@@ -71,7 +70,8 @@ stops the run with its name. Stage logs are kept in
    * - ``morlaix.gds``
      - merged layout of the top with the slices' GDS
    * - ``morlaix.lef``
-     - abstract with every layer in use closed, except at the pins
+     - abstract with every layer in use closed, except at the pins and,
+       below M8, over the north-east keep-out
    * - ``morlaix_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of each corner, each written in a session of its own
        with the slice's view of the same corner
@@ -183,9 +183,9 @@ Floorplan at chip level
 -----------------------
 
 The block's outline is a 2:1 rectangle with a 50 x 50 um square removed at
-its north-east corner. That square is reserved for the voltage and thermal monitor and is
-closed to the block's cells and to M1 to M7. The block's signals use M1 to
-M7 and M8 and M9 carry its power grid, so leave no chip routing over it.
+its north-east corner for the voltage and thermal monitor. The block's
+signals use M1 to M7 and M8 and M9 carry its power grid, so leave no chip
+routing over the block outside that square.
 
 The L2 ports are on the north edge, each above its slice, and the channel
 ports on the south edge, channel c under slice c. The register, power,
@@ -193,6 +193,65 @@ clock, reset and scan ports are on the west edge. The L2 pins of port 7 are
 on the north edge just west of the keep-out. Place the channel controllers
 against the south edge, because the channel port budget assumes that they
 abut.
+
+North-east keep-out
+~~~~~~~~~~~~~~~~~~~
+
+The keep-out spans x = 484.384 to 534.384 um and y = 217.300 to 267.300 um
+in block coordinates, with the origin at the block's south-west corner, so
+it meets the block's north and east edges (run signoff-clean-4). The block has no cell, no pin and
+no shape on M1 to M7 or on their vias inside it. In the abstract, the
+obstructions on M1 to M7 and on the implant layers cover the outline less
+this square, so you can place the monitor there and wire it on M1 to M7
+from outside the block, across its north or east edge. M8 and M9 stay
+closed over the whole outline, the square included, because the block's
+grid crosses it on both.
+
+.. list-table:: Supply straps over the keep-out (run signoff-clean-4)
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - layer
+     - net
+     - straps, in um
+   * - M9
+     - VDD
+     - x = 509.000 to 511.000
+   * - M9
+     - VDD_SW
+     - eight straps 2 um wide, from x = 484.000 to 486.000 (partly west of
+       the square) up to x = 530.875 to 532.875
+   * - M9
+     - VSS
+     - seven straps 2 um wide, from x = 487.125 to 489.125 up to x =
+       527.750 to 529.750
+   * - M8
+     - VDD_SW
+     - nine straps 1.7 um high, 5.4 um apart, from y = 217.205 to
+       218.905 up to y = 260.405 to 262.105, ending at x = 532.875
+   * - M8
+     - VSS
+     - eight straps 1.7 um high, 5.4 um apart, from y = 219.905 to
+       221.605 up to y = 257.705 to 259.405, ending at x = 529.750, and a
+       0.424 um strap at y = 264.704 to 265.128 that ends at x = 489.125
+
+The M9 straps run from y = 1.071 to 266.229 um and are the block's supply
+pins in the abstract, so they cover the square. The M8 straps are not pins
+and appear in the abstract only as the M8 obstruction.
+
+The monitor can't take its supply from these straps through the abstract.
+VDD_SW is switched off in power-down. VDD crosses the square only on M9 and
+has no M8 strap there, so a via stack down to M7 would need an M8 shape of
+yours between the block's M8 straps, which are 1 um apart, in an area that
+the abstract closes. VSS runs on M8, and a V7 via from your M7 onto a VSS
+strap would connect it, but your router will not make that connection from
+the abstract, and your DRC and LVS on the merged GDS must then check it.
+Feed the monitor's VDD and VSS from your own grid, on M7 or below, across
+the block's north or east edge.
+
+The block's GDS holds one more shape over the square, on layer 31/0, which
+the GDS writer makes from the floorplan's placement blockage. It is not a
+drawing layer of the kit, so remove it when you merge the block.
 
 Supplies and bumps
 ------------------
