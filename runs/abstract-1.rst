@@ -9,7 +9,7 @@ therefore neither place the voltage and thermal monitor in the corner nor
 wire it on M1 to M7, which is what the keep-out is for.
 
 The abstract is now written by ``flow/top/write_abstract.tcl``, which the
-SS session of the top's views sources (commit c195e9a). It reads the die
+SS session of the top's views sources (commit b21e68e). It reads the die
 and the keep-out from the database, the keep-out being the one full
 placement blockage with routing obstructions on the same box, writes the
 bloated abstract to a scratch file and replaces its OBS section. Every layer
@@ -36,7 +36,7 @@ The router's LEF reader takes the new file back with 1,213 pin terminals,
 two obstructions on each of M1 to M7 and the six implant layers, and one on
 each of M8 and M9.
 
-The new check, ``make check-abstract`` (commit 4e95235), gave:
+The new check, ``make check-abstract`` (commit 245451d), gave:
 
 .. list-table::
    :header-rows: 1

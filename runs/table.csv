@@ -38,4 +38,4 @@ ci-7,2026-12-21,ceb0e15,both,CI from a clean clone (three make jobs),,,,,,,,runs
 drc-seeds-4,2026-12-21,bb9d42a,morlaix_slice,"DRC only (draws 2, 3, 4 and 5 of windows)",,,,,0,,,runs/signoff-clean-4.rst
 drc-seeds-4,2026-12-21,bb9d42a,morlaix,"DRC only (draws 3, 4, 5 and 6 of windows)",,,,,0,,,runs/signoff-clean-4.rst
 ci-8,2026-12-21,e04ad6d,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
-abstract-1,2026-12-21,4e95235,morlaix,"hand-off abstract, SS session on the signoff-clean-4 database",,,,,,,,runs/abstract-1.rst
+abstract-1,2026-12-21,245451d,morlaix,"hand-off abstract, SS session on the signoff-clean-4 database",,,,,,,,runs/abstract-1.rst
