@@ -13,7 +13,9 @@ stacks contains six copies of the block.
 
 The target is ASAP7, with ``clk_mp`` at 900 MHz in the SS corner
 (0.63 V, 100 C). The slices are on a switched supply (VDD_SW) and the top on
-VDD. In all, the block is planned at about 206,000 placed cells and 40 SRAMs.
+VDD. As built, the block holds 270,532 placed cells and 40 SRAMs (run
+signoff-clean-4), against about 206,000 cells in the first plan (see
+`Size as built`_).
 
 The behaviour at the ports and registers is specified in the document
 *Interface*. This plan says how the block is built to meet it.
@@ -23,33 +25,43 @@ Levels and names
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 22 10 32
+   :widths: 14 16 18 10 20 22
 
    * - level
      - module
      - instances
      - supply
-     - planned size (estimate)
+     - planned size
+     - built (run signoff-clean-4)
    * - top
      - ``morlaix``
      - 1
      - VDD
      - 14,000 cells of its own
+     - 22,389 cells synthesized, 29,964 placed
    * - slice (hardened)
      - ``morlaix_slice``
      - ``u_slice0`` to ``u_slice7``
      - VDD_SW
      - 24,000 cells and 5 SRAMs each
+     - 26,805 cells synthesized, 30,071 placed, and 5 SRAMs each
 
 The top places one hardened slice eight times, so it instantiates the slice
 without parameter overrides. The parameter ``OPEN_ROWS`` sets the open rows
 per bank and gets its value inside the slice's own source file. It was
 planned at 4, and any value from 2 to 6 gives the same throughput. The first
 synthesis counted 20,422 slice cells with 2 open rows, 26,037 with 3 and
-31,400 with 4 (run ``synth-open-rows``), so ``OPEN_ROWS`` is 3, the value
-nearest the planned 24,000. A slice never needs an
+31,399 with 4 (run ``synth-open-rows``), so ``OPEN_ROWS`` is 3, the value
+nearest the planned 24,000. The frozen RTL synthesizes to 26,805 slice
+cells with 3 (run signoff-clean-4), 12% over the plan. A slice never needs an
 identity of its own. If one is ever needed it must come from tie-offs in the
 top, never from a parameter.
+
+The top has no parameter that sets its size. The batch matcher, with its 64
+slots, the refusal records and the reservations (see `Batch matcher`_),
+takes 14,482 of the top's 22,389 synthesized cells, so the top is 60% over
+the planned 14,000 (run signoff-clean-4, counted by the module names of the
+synthesized netlist).
 
 The SRAM is the kit's ``fakeregfile_128x64``. It has one read and one write
 port with separate clocks (``rclk``, ``wclk``), a write mask per bit, and a size
@@ -60,6 +72,91 @@ figure that depends on it is an estimate. The kit's simulation model does not ma
 the macro's pins, so the project has its own model with the kit's pin names.
 The kit has no GDS for the macro, and the GDS merge is allowed to find no
 layout for it.
+
+Size as built
+~~~~~~~~~~~~~
+
+All figures in this section come from the databases of run signoff-clean-4,
+read by ``make report-cells`` (see *Project checks*, section *Reports*). A
+synthesized count is the standard cells of a level's synthesized netlist,
+without the SRAMs and the slice instances. A placed count is the standard
+cells of the final database, tie cells included, without taps, endcaps,
+fill and macros. Sign-off's ``synth_cells`` and ``placed_cells`` count the
+same way. The block
+holds 8 x 30,071 + 29,964 = 270,532 placed cells and 236,829 synthesized.
+The first plan gave 8 x 24,000 + 14,000 = 206,000 cells.
+
+Each level grows in layout by the classes below. A class is known by the
+names and masters that the flow's commands give to the cells they add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - added cells
+     - slice
+     - top
+   * - timing and design repair buffers
+     - 1,935
+     - 4,934
+   * - hold buffers
+     - 700
+     - 1,229
+   * - clock tree buffers
+     - 230
+     - 153
+   * - port buffers
+     - 226
+     - 1,175
+   * - clamp enable buffers
+     - 0
+     - 83
+   * - tie cells
+     - 255
+     - 4
+   * - synthesized cells that repair removed
+     - -80
+     - -3
+   * - growth
+     - 3,266 (12%)
+     - 7,575 (34%)
+   * - taps and endcaps, not counted
+     - 1,854
+     - 3,128
+
+In the slice, 365 of the hold buffers stand on paths to and from the SRAMs,
+as the hold strip beside the SRAM column expects, and 197 on port paths.
+379 of the repair buffers form the buffer tree of ``scan_en``. The tie cells
+each hold one write-mask pin of the four descriptor SRAMs high, because
+repair gives a tie that drives too many pins or too much wire a copy for
+each pin.
+
+In the top, the added cells stand as follows.
+
+* 846 hold buffers (828 on ``l2_desc``, 18 on ``l2_valid``) stand on the
+  L2 feedthroughs, and 8 more on the ``scan_in`` feedthroughs, where the ports lead straight into the slices' input
+  pins. The L2 inputs have a minimum outside delay of 0 against the clock
+  latency inside each slice, which these buffers make up. A minimum input
+  delay that covers that latency in the integrator's budget would let a
+  later power or area job remove most of them.
+* 525 port buffers stand on the same feedthroughs (512 on ``l2_desc``, 8 on
+  ``l2_valid``, 5 on ``scan_in``), in front of the input buffer that each
+  slice has of its own. The wire from an L2 pin to its slice is a few
+  microns, so these could go too.
+* 2,461 repair buffers stand on paths from the slices' outputs through the
+  clamps across the band to the matcher and crossbar, and from the grant
+  registers back to the slices. They follow from the band's wire lengths
+  and go only if the floorplan shortens those wires. 1,082 more stand on
+  port paths, 111 on the ``scan_in`` feedthroughs and 183 on the trees of
+  ``scan_en`` and ``scan_mode``.
+* The 83 clamp enable buffers drive the clamps of each slice from its
+  ``clamp_open`` gate, and no cell stands between a slice output and its
+  clamp. The clock tree takes 153 buffers and repair added 4 tie cells at
+  the reset synchronizers.
+
+A later job could thus remove up to about 1,380 of the top's 7,575 added
+cells (the 854 hold buffers and 525 port buffers on feedthroughs), each
+only after the budget change that it needs has been timed.
 
 Slice
 -----
@@ -550,7 +647,8 @@ slice, with the pointer SRAM in the middle because its read data feeds the
 next read address of the walk. They are placed in R0, so their pins, on the
 macro's left edge, face the logic. The L2 pins are on the slice's north edge,
 within its west 8 um, and every other signal pin is on its south edge. The
-slice is placed at 53% utilization and routes on M1 to M6.
+slice is sized for 53% utilization at the floorplan (see `Utilization`_)
+and routes on M1 to M6.
 
 The first size estimate assumes about 5,750 flip-flops of 0.36 um2 each
 (the scan flip-flop) and about 18,000 further cells of 0.08 um2, which is about 3,550 um2 of
@@ -600,6 +698,81 @@ insertion delay that each slice's timing view reports at its clock pin.
 
 The final outline is added to the specification's limits when the RTL is
 frozen.
+
+Utilization
+~~~~~~~~~~~
+
+The utilization of a level is the area of its standard cells, taps and
+endcaps included and fill left out, plus the LEF area of its macros, over
+its core area. The core is the die less the 1.08 um core margin on each
+side, and the SRAM column with its blockages is not taken off it. The
+figure is read from the final database, as sign-off reads it. The slice's
+target of 53% applies at the floorplan, with the flops counted at the size
+of their scan twin.
+
+The slice of run signoff-clean-4 grows through the flow as follows. Its core
+is 10,387.7 um2, its SRAMs take 1,404.5 um2 and its taps and endcaps
+54.1 um2 throughout. The last column is the floorplan check run on each
+stage's DEF. It leaves the taps and endcaps out, and their 54.1 um2 add
+0.52 points to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 16 16
+
+   * - stage
+     - standard cells
+     - cell area (um2)
+     - utilization
+     - floorplan check
+   * - floorplan, plain flops
+     - 26,805
+     - 3,647.6
+     - 49.2%
+     - 48.6%
+   * - scan swap
+     - 26,805
+     - 4,053.8
+     - 53.1%
+     - 52.5%
+   * - detailed placement
+     - 29,021
+     - 4,236.1
+     - 54.8%
+     - 54.3%
+   * - clock tree
+     - 29,479
+     - 4,301.5
+     - 55.5%
+     - 54.9%
+   * - repair
+     - 30,052
+     - 4,342.8
+     - 55.8%
+     - 55.3%
+   * - final
+     - 30,071
+     - 4,338.5
+     - 55.8%
+     - 55.3%
+
+The README's 55.8% is the final figure. Sign-off's placement check reports
+``core_area_um2`` 10,387.7, ``cell_area_um2`` 4,338.5 and
+``macro_area_um2`` 1,404.5, and ``utilisation_pct`` 55.8. Its cell area
+thus leaves out the SRAMs and the taps, while its utilization counts both:
+(4,338.5 + 54.1 + 1,404.5) / 10,387.7 = 55.8%. The taps came to 1.3% of the
+cell area rather than the 1% that the floorplan assumes, which is why the
+scan swap reads 53.1%.
+
+The floorplan check accepts 50% to 58% on the slice, by its own count
+without taps. The floorplan gives 52.5% on that count, and the flow then
+adds 1.8 points by detailed placement, where CI runs the check, and 2.7
+points by the final database. The upper bound is the floorplan's 52.5%
+plus twice the final growth, so a netlist whose layout adds up to twice as
+many cells as this one still passes. The lower bound lies 2.5 points under
+the floorplan's reading, which only a core sized well under the target
+gives. Rounding the core to whole rows and sites moves the reading by at
+most 0.25 points.
 
 Power
 -----

@@ -43,9 +43,12 @@ set core [$block getCoreArea]
 puts "checking $level in $def"
 
 # Targets by level
-# The slice is planned at 53% utilization. The top has no target of its own,
-# so its bound only catches a band that its cells overfill.
+# The top has no target of its own, so its bound only catches a band that
+# its cells overfill.
 if {$level eq "slice"} {
+  # The floorplan sizes the slice for 53% with taps, which reads 52.5% here
+  # without them, and layout then adds 2.7 points (run signoff-clean-4). The
+  # band allows twice that growth above and a core 5% too large below.
   set utilization_range {0.50 0.58}
   set top_signal_layer M6
   set chains 4
