@@ -36,7 +36,7 @@ signoff-clean-2 drew the same pictures. CI passed on commit e04ad6d in
 | throughput, workload run | at least 90% | 96.4% | signoff-clean-4 (bb9d42a) |
 | slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | signoff-clean-4 (bb9d42a) |
 | top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | signoff-clean-4 (bb9d42a) |
-| slice utilization | 53% | 55.8% | signoff-clean-4 (bb9d42a) |
+| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 53.1% at the floorplan, 55.8% final | signoff-clean-4 (bb9d42a) |
 | SLVT share per level | at most 28% | slice 5.8%, top 23.1% | signoff-clean-4 (bb9d42a) |
 | channels between slices | at most 12 um | 11.88 um | signoff-clean-4 (bb9d42a) |
 | north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | signoff-clean-4 (bb9d42a) |
