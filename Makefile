@@ -3,6 +3,7 @@
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/cells.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff

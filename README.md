@@ -92,6 +92,7 @@ and passed (run ci-8), with nothing else running.
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (see *Integration notes*) |
 | `make top-supply-drop` | the flow's own static drop analysis of the top from its bumps |
 | `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
+| `make report-cells` | the growth of each level from synthesized to placed cells, by class |
 | `make check-abstract` | the read-back check of the top's hand-off abstract against its keep-out, after `make handoff` |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
