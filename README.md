@@ -28,27 +28,28 @@ commits with the same RTL and layout scripts, gave the same figures, and
 signoff-clean-2 drew the same pictures. CI passed on commit e04ad6d in
 11 minutes (run ci-8).
 
-| target | limit | measured | run (commit) |
-|---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | signoff-clean-4 (bb9d42a) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | signoff-clean-4 (bb9d42a) |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | signoff-clean-4 (bb9d42a) |
-| throughput, workload run | at least 90% | 96.4% | signoff-clean-4 (bb9d42a) |
-| slice cells | planned 24,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | signoff-clean-4 (bb9d42a) |
-| top cells of its own | planned 14,000 | 22,389 synthesized, 29,964 placed | signoff-clean-4 (bb9d42a) |
-| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 53.1% at the floorplan, 55.8% final | signoff-clean-4 (bb9d42a) |
-| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | signoff-clean-4 (bb9d42a) |
-| channels between slices | at most 12 um | 11.88 um | signoff-clean-4 (bb9d42a) |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | signoff-clean-4 (bb9d42a) |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | signoff-clean-4 (bb9d42a) |
-| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | signoff-clean-4 (bb9d42a) |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 (DRC on sampled windows) | signoff-clean-4 (bb9d42a) |
-| power at the workload | estimate | slice 49.1 mW; whole block 399.8 mW | signoff-clean-4 (bb9d42a) |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | signoff-clean-4 (bb9d42a) |
-| BIST from the register port on the final netlists | no fail | pass | signoff-clean-4 (bb9d42a) |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | signoff-clean-4 (bb9d42a) |
-| scan shift through every chain | every chain | 35 of 35 | signoff-clean-4 (bb9d42a) |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | signoff-clean-4 (bb9d42a) |
+| target | limit | measured | met | run (commit) |
+|---|---|---|---|---|
+| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | yes | signoff-clean-4 (bb9d42a) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | yes | signoff-clean-4 (bb9d42a) |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | signoff-clean-4 (bb9d42a) |
+| throughput, workload run | at least 90% | 96.4% | yes | signoff-clean-4 (bb9d42a) |
+| die area at RTL freeze | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,931 um2 (55.08 x 198.45 um); top 142,840 um2 (534.38 x 267.30 um) | yes | signoff-clean-4 (bb9d42a) |
+| slice cells | planned 24,000; ceiling 48,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | under the ceiling, 12% over the plan (*Plan*, section *Size as built*) | signoff-clean-4 (bb9d42a) |
+| top cells of its own | planned 14,000; ceiling 28,000 | 22,389 synthesized, 29,964 placed | under the ceiling, 60% over the plan (*Plan*, section *Size as built*) | signoff-clean-4 (bb9d42a) |
+| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 53.1% at the floorplan, 55.8% final | yes, at the floorplan | signoff-clean-4 (bb9d42a) |
+| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | yes | signoff-clean-4 (bb9d42a) |
+| channels between slices | at most 12 um | 11.88 um | yes | signoff-clean-4 (bb9d42a) |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | yes | signoff-clean-4 (bb9d42a) |
+| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | yes (SRAM power an estimate) | signoff-clean-4 (bb9d42a) |
+| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | yes | signoff-clean-4 (bb9d42a) |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew; the rest of each die is unchecked | signoff-clean-4 (bb9d42a) |
+| power at the workload | no limit (estimate) | slice 49.1 mW; whole block 399.8 mW | not a target | signoff-clean-4 (bb9d42a) |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | yes | signoff-clean-4 (bb9d42a) |
+| BIST from the register port on the final netlists | no fail | pass | yes | signoff-clean-4 (bb9d42a) |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | signoff-clean-4 (bb9d42a) |
+| scan shift through every chain | every chain | 35 of 35 | yes | signoff-clean-4 (bb9d42a) |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | signoff-clean-4 (bb9d42a) |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
 lists the two later changes and their reasons). The testbench changed after
