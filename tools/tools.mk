@@ -8,6 +8,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 EQUIV ?= eqcheck
 VIEWER ?= openroad
+TIMER ?= openroad
 
 # Threads for the large runs and for the others
 # Layout results depend on the thread count, and each stage's stamp holds its
@@ -19,6 +20,12 @@ THREADS_SMALL ?= 4
 # Layout steps take OpenROAD scripts
 PNR_RUN = $(PNR) -no_init -no_splash -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# Timing reports that must agree with sign-off
+# The router's timer picks other delays than sign-off's on cells with
+# state-dependent arcs (logs/paths.txt), so these run in openroad, which
+# sign-off's timing runs in.
+TIMER_RUN = $(TIMER) -no_init -no_splash -exit
 
 # Liberty of a corner: $(call vt_libs,CORNER,THRESHOLDS)
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
