@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/cells.mk
+include scripts/reports.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
