@@ -145,7 +145,9 @@ Release 1.0
 -----------
 
 Release 1.0 is the hand-off of run release-1.0, which ``make release``
-rebuilds from a clean checkout (see the README for its commit and figures).
+rebuilt from a clean checkout of commit 9ace648 (tag ``release-1.0``). The
+README gives its figures. Its routed layouts are those of run
+signoff-clean-4, so the figures below that name that run hold for it too.
 It leaves the following open, and you should plan for each at chip level.
 
 .. list-table::
@@ -157,7 +159,7 @@ It leaves the following open, and you should plan for each at chip level.
    * - DRC on sampled windows
      - The sign-off's DRC checks the die in windows of 10 x 10 um and draws a
        sample of them in each run: 36 of the slice's 120 windows and 292 of
-       the top's 1,458 (run signoff-clean-4). Further draws on the same
+       the top's 1,458 (runs signoff-clean-4 and release-1.0). Further draws on the same
        layouts (run drc-seeds-4) brought the windows checked at least once
        to about 87 of the slice's and about 720 of the top's. Every window
        checked was free of markers beyond those that the kit's stock blocks
