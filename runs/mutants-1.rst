@@ -138,3 +138,11 @@ CI now installs grep, sed and findutils too, since the make rules call them.
 At commit e04ad6d, CI passed from a clean clone with an empty home folder in
 11 min 0 s, with nothing else running on the machine. Its mutant checks took
 308 s for the slice and 577 s for the top.
+
+ci-9
+----
+
+At commit 6051354, the record of release 1.0, CI passed from a clean clone
+with an empty home folder in 8 min 0 s, with nothing else running on the
+machine. Its lock check read the locked limits with the die-area goals.
+Its mutant checks took 266 s for the slice and 465 s for the top.
