@@ -231,16 +231,70 @@ Each file but the GDS and the bump map begins with the label
 manifest gives the same label and the SHA-256 of every file. The work tree
 was clean, so the manifest lists no changed file.
 
+Further DRC windows
+-------------------
+
+After the release, the DRC check ran alone on the release's layouts with
+other draws of windows (run drc-seeds-5): the slice with ``--seed`` 6 (one
+thread, beside the top's draws), 7 and 8 (6 threads each), and the top with
+``--seed`` 7 and 8 (7 threads each, side by side). Every draw passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - result
+     - markers in rules that stock blocks break too
+     - time (s)
+   * - slice
+     - seed 6
+     - 36 of 120
+     - pass
+     - 14,856 in 11 rules
+     - 2,874
+   * - slice
+     - seed 7
+     - 36 of 120
+     - pass
+     - 14,454 in 10 rules
+     - 487
+   * - slice
+     - seed 8
+     - 36 of 120
+     - pass
+     - 14,390 in 12 rules
+     - 511
+   * - top
+     - seed 7
+     - 292 of 1,458
+     - pass
+     - 990,858 in 19 rules
+     - 5,243
+   * - top
+     - seed 8
+     - 292 of 1,458
+     - pass
+     - 982,473 in 19 rules
+     - 5,365
+
+The release's layouts are those of signoff-clean-4 (same DEFs, and GDS files
+that differ only in their dates), so the draws of run drc-seeds-4 count for
+them too. The distinct windows were counted as in signoff-clean-4, from the
+centre of the cell shapes in each window's cut of the GDS, with the die
+divided into the check's tiles, by a short script that was run once and is
+not kept in the repository. It gave again 87 of the slice's windows and 720
+of the top's for the earlier draws, and with the new ones 95 of the slice's
+120 and 841 of the top's 1,458. The count can be a few windows off, as
+signoff-clean-4 explains.
+
 Not run or not checked
 ----------------------
 
-* DRC covered 36 of the slice's 120 windows and 292 of the top's 1,458. No
-  further draw was run on these layouts; the draws of drc-seeds-4 were run
-  on the layouts of signoff-clean-4, which have the same DEFs. The GDS files
-  have the same size as those of signoff-clean-4 and differ only in the
-  dates of their library and structure records (199 records in the slice's,
-  259 in the top's), by a record-by-record comparison that was run once and
-  is not kept in the repository.
+* Each DRC draw covers 36 of the slice's 120 windows and 292 of the top's
+  1,458. With the further draws below, about 25 of the slice's windows and
+  about 617 of the top's were never checked.
 * The worst-path report lists three paths a mode. Only its worst slack is
   compared with the sign-off report; the other slacks in the tables were
   not.

@@ -42,3 +42,5 @@ abstract-1,2026-12-21,245451d,morlaix,"hand-off abstract, SS session on the sign
 release-1.0,2026-12-21,9ace648,morlaix_slice,make release from a clean checkout (release bars),0.56,0,1.64,0,0,4338,26805,runs/release-1.0.rst
 release-1.0,2026-12-21,9ace648,morlaix,make release from a clean checkout (release bars),75.2,0,7.6,0,0,3862,22389,runs/release-1.0.rst
 ci-9,2026-12-21,6051354,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
+drc-seeds-5,2026-12-21,9ace648,morlaix_slice,"DRC only (draws 6, 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst
+drc-seeds-5,2026-12-21,9ace648,morlaix,"DRC only (draws 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst

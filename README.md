@@ -72,8 +72,8 @@ Open in release 1.0, each with its reason:
   reasoning but is not proved (see *Testbench failures*).
 - DRC is judged on sampled windows of 10 um. Sign-off checks 36 of the
   slice's 120 windows and 292 of the top's 1,458, and further draws on the
-  same layouts (run drc-seeds-4) raise this to about 87 of the slice's and
-  720 of the top's, so part of each die was never checked.
+  same layouts (runs drc-seeds-4 and drc-seeds-5) raise this to about 95 of
+  the slice's and 841 of the top's, so part of each die was never checked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The latency bound of *Interface* is checked only for the traffic that the
