@@ -146,3 +146,10 @@ At commit 6051354, the record of release 1.0, CI passed from a clean clone
 with an empty home folder in 8 min 0 s, with nothing else running on the
 machine. Its lock check read the locked limits with the die-area goals.
 Its mutant checks took 266 s for the slice and 465 s for the top.
+
+ci-10
+-----
+
+At commit d54e6cd, after the records of release 1.0 and its further DRC
+draws, CI passed from a clean clone with an empty home folder in 8 min 12 s,
+with nothing else running on the machine.

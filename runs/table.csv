@@ -44,3 +44,4 @@ release-1.0,2026-12-21,9ace648,morlaix,make release from a clean checkout (relea
 ci-9,2026-12-21,6051354,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 drc-seeds-5,2026-12-21,9ace648,morlaix_slice,"DRC only (draws 6, 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst
 drc-seeds-5,2026-12-21,9ace648,morlaix,"DRC only (draws 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst
+ci-10,2026-12-21,d54e6cd,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst

@@ -94,8 +94,8 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 of both levels (which takes the slice through routing for its views), and
 the floorplan check. It runs these targets in one make with three jobs,
 and prints each target's output in one piece when it ends. From a clean
-checkout of commit 6051354, with an empty home folder, it took 8 minutes
-and passed (run ci-9), with nothing else running.
+checkout of commit d54e6cd, with an empty home folder, it took 8 minutes
+and passed (run ci-10), with nothing else running.
 
 | command | what it does |
 |---|---|
