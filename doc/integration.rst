@@ -159,12 +159,11 @@ It leaves the following open, and you should plan for each at chip level.
    * - DRC on sampled windows
      - The sign-off's DRC checks the die in windows of 10 x 10 um and draws a
        sample of them in each run: 36 of the slice's 120 windows and 292 of
-       the top's 1,458 (runs signoff-clean-4 and release-1.0). Further draws on the same
-       layouts (runs drc-seeds-4 and drc-seeds-5) brought the windows
-       checked at least once to about 95 of the slice's and about 841 of
-       the top's. Every window
-       checked was free of markers beyond those that the kit's stock blocks
-       show, but the rest of each die was never checked, so run your chip
+       the top's 1,458 (runs signoff-clean-4 and release-1.0). Further
+       draws on the same layouts (runs drc-seeds-4 and drc-seeds-5) brought
+       the windows checked at least once to about 95 of the slice's and
+       about 841 of the top's. Every window checked was free of markers
+       beyond those that the kit's stock blocks show, but the rest of each die was never checked, so run your chip
        DRC over the whole block and not only at its boundary.
    * - two mutants of the top survive
      - The testbench does not catch the clamp enable of slice 4 stuck open

@@ -134,8 +134,8 @@ each pin.
 In the top, the added cells stand as follows.
 
 * 846 hold buffers (828 on ``l2_desc``, 18 on ``l2_valid``) stand on the
-  L2 feedthroughs, and 8 more on the ``scan_in`` feedthroughs, where the ports lead straight into the slices' input
-  pins. The L2 inputs have a minimum outside delay of 0 against the clock
+  L2 feedthroughs, and 8 more on the ``scan_in`` feedthroughs, where the
+  ports lead straight into the slices' input pins. The L2 inputs have a minimum outside delay of 0 against the clock
   latency inside each slice, which these buffers make up. A minimum input
   delay that covers that latency in the integrator's budget would let a
   later power or area job remove most of them.

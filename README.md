@@ -24,8 +24,9 @@ and nothing else running (run release-1.0, 1 h 56 min), rebuilt both levels
 to GDS, gave `SIGNOFF PASS` at the release bars for the slice (29 checks)
 and for the top (30 checks), passed every one of the project's own checks,
 read the top's abstract back, and wrote the hand-off views of release 1.0.
-Every figure in the table below comes from that run, and each is the same as
-in the earlier clean run signoff-clean-4 (commit bb9d42a), whose routed
+Every figure in the table below comes from that run, but for the slice's
+utilization at the floorplan, and each is the same as in the earlier clean
+run signoff-clean-4 (commit bb9d42a), whose routed
 layouts are the same. The worst paths of each level and what limits them
 are in the run's record, `runs/release-1.0.rst`.
 
