@@ -14,12 +14,28 @@ if {$mode ni {func shift off}} {
   error "morlaix has the modes func, shift and off, not $mode"
 }
 
+# Speed grade
+# One layout is signed off at two clk_mp periods. The layout flow closes at
+# 1ghz, and each sign-off configuration names its grade.
+set grade 1ghz
+if {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+}
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+}
+set grade_periods {900mhz 1111 1ghz 1000}
+if {![dict exists $grade_periods $grade]} {
+  error "the speed grades are [dict keys $grade_periods], not $grade"
+}
+set mp_functional_period [dict get $grade_periods $grade]
+
 # Clocks
 # Scan shift runs both clocks at 100 MHz.
 if {$mode eq "shift"} {
   set mp_period 10000
 } else {
-  set mp_period 1111
+  set mp_period $mp_functional_period
 }
 set reg_period 10000
 create_clock -name clk_mp -period $mp_period [get_ports clk_mp]
@@ -61,8 +77,8 @@ set_load 10 [all_outputs]
 # synchronized handshake. Each is bounded to one functional clk_mp period (in
 # shift too) so that the held data settle before the handshake is seen, and
 # has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_mp] -to [get_clocks clk_reg]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_mp]
+set_max_delay $mp_functional_period -ignore_clock_latency -from [get_clocks clk_mp] -to [get_clocks clk_reg]
+set_max_delay $mp_functional_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_mp]
 set_false_path -hold -from [get_clocks clk_mp] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_mp]
 
@@ -74,7 +90,7 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_mp]
 # delay from it: rst_reg_n also drops reg_ack, reg_rdata and pwr_off_ack at
 # once, through the synchronizer's asynchronous set and the output gates,
 # and that path has no clock at either end.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_mp_n rst_reg_n}] -to [all_registers]
+set_max_delay $mp_functional_period -ignore_clock_latency -from [get_ports {rst_mp_n rst_reg_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_mp_n rst_reg_n}]
 
 # Reset assertion at the outputs
@@ -83,7 +99,7 @@ set_false_path -hold -from [get_ports {rst_mp_n rst_reg_n}]
 # is bounded to one clk_mp period, less each port's external delay, which the
 # timer takes off any bound that ends at a port. Its hold check is removed by
 # the false path above.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mp_n] \
+set_max_delay $mp_functional_period -ignore_clock_latency -from [get_ports rst_mp_n] \
   -to [get_ports {l2_ready[*] ch_valid[*]}]
 
 # rst_reg_n drops reg_ack, reg_rdata and pwr_off_ack in the same way, but

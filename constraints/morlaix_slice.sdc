@@ -14,11 +14,27 @@ if {$mode ni {func shift}} {
   error "morlaix_slice has the modes func and shift, not $mode"
 }
 
+# Speed grade
+# One layout is signed off at two clk_mp periods. The layout flow closes at
+# 1ghz, and each sign-off configuration names its grade.
+set grade 1ghz
+if {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+}
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+}
+set grade_periods {900mhz 1111 1ghz 1000}
+if {![dict exists $grade_periods $grade]} {
+  error "the speed grades are [dict keys $grade_periods], not $grade"
+}
+set mp_functional_period [dict get $grade_periods $grade]
+
 # Clock clk_mp
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1111
+  set period $mp_functional_period
 }
 create_clock -name clk_mp -period $period [get_ports clk_mp]
 set_clock_uncertainty -setup 30 [get_clocks clk_mp]
