@@ -11,7 +11,7 @@ CHECK_TIMEOUT ?= 3600
 FLOORPLAN_CHECK = timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_check.tcl
 
 .PHONY: checks check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
-  check-flat-timing check-targets check-abstract
+  check-flat-timing check-targets check-abstract check-gds
 
 checks: check-upf check-clamps check-power-sim check-bist-sim check-scan-sim \
   check-flat-timing check-targets
@@ -54,3 +54,12 @@ ABSTRACT_LEF ?= $(HANDOFF_TOP)/morlaix.lef
 
 check-abstract:
 	$(CHECK_ENV) ABSTRACT_LEF=$(ABSTRACT_LEF) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/abstract_check.tcl
+
+# The top's hand-off GDS against its keep-out
+# Like the abstract, it is read from make handoff's folder and stays out of
+# the checks list. CHECK_GDS can name another GDS.
+CHECK_GDS ?= $(HANDOFF_TOP)/morlaix.gds
+PYTHON_EXE ?= python3
+
+check-gds:
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_GDS=$(CHECK_GDS) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/gds_check.py
