@@ -26,6 +26,20 @@ sed -e "s|<lef-files>.*</lef-files>|$entries|" \
   -e "s|<base-path>.*</base-path>|<base-path>$platform/KLayout/</base-path>|" \
   "$platform/KLayout/asap7.lyt" > "$folder/gds/$design.lyt"
 
+# Leave out placement blockages and regions
+# The DEF reader draws them on layers that the kit's map does not name, and
+# the writer numbers those 31/0 and 32/0, so the GDS would carry the top's
+# keep-out and placement regions and the slice's blockages as shapes. The
+# database and the DEF keep them. The stream stops if the platform's file no
+# longer holds the two options to turn off.
+for option in produce-placement-blockages produce-regions; do
+  sed -i "s|<$option>true</$option>|<$option>false</$option>|" "$folder/gds/$design.lyt"
+  if ! grep -q "<$option>false</$option>" "$folder/gds/$design.lyt"; then
+    echo "write_gds: $option is not turned off in $folder/gds/$design.lyt"
+    exit 1
+  fi
+done
+
 # Merge the cells into the DEF
 # The SRAM model has no layout, so its empty cell is allowed. Every other
 # cell must find its layout in the platform's GDS or a block's own.
