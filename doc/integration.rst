@@ -251,9 +251,19 @@ the abstract, and your DRC and LVS on the merged GDS must then check it.
 Feed the monitor's VDD and VSS from your own grid, on M7 or below, across
 the block's north or east edge.
 
-The block's GDS holds one more shape over the square, on layer 31/0, which
-the GDS writer makes from the floorplan's placement blockage. It is not a
-drawing layer of the kit, so remove it when you merge the block.
+In the block's GDS the square holds no shape on any layer but M8, V8 and
+M9, except the die outline on 235/0, which is one box over the whole block.
+The GDS holds only the kit's layers, because the floorplan's placement
+blockage and placement regions stay in the routed database and are not
+streamed. ``make check-gds`` reads the hand-off GDS back and shows both,
+and ``CHECK_GDS`` points it at another copy, such as the one that you
+merge.
+
+The GDS of release 1.0 was streamed with them. It holds the keep-out as
+one shape on 31/0 over the square, the slices' placement blockages on
+31/0 and the top's placement regions on 32/0 (run release-1.0). Neither
+layer belongs to the kit, so delete 31/0 and 32/0 when you merge that GDS.
+The slice's own GDS of release 1.0 holds its blockages on 31/0 as well.
 
 Supplies and bumps
 ------------------
