@@ -68,27 +68,29 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # Every data pin goes straight to or comes straight from a register, and the
-# top owns the wire between the slice and its own registers. The slice keeps
-# 150 ps of each cycle for its side (clock to output plus wire, or wire plus
-# setup), counted from the mean clock arrival, so the outside delay is
-# period - 30 ps uncertainty - 150 ps: 931 ps in func, 9820 ps in shift.
-set inside 150
-set outside_delay [expr {$period - 30 - $inside}]
+# top owns the wire between the slice and its own registers. Each share is
+# counted from the mean clock arrival and is the same in ps at both grades,
+# because one layout serves both. An input keeps 200 ps inside (buffer, hold
+# delay, reset gate and setup, with room for the hold window at FF), and an
+# output 150 ps (clock to output and buffer). The outside delay is the period
+# less 30 ps of uncertainty and the inside share.
+set input_inside 200
+set output_inside 150
 set outside [at_mean_arrival clk_mp]
 
 set data_inputs [get_ports {l2_valid l2_desc[*] bat_grant bat_grant_id[*] bat_refuse
   cfg_age_stream[*] cfg_age_random[*] cfg_batch_max[*] cfg_drain bist_start scan_in[*]}]
-set_input_delay {*}$outside -max $outside_delay $data_inputs
+set_input_delay {*}$outside -max [expr {$period - 30 - $input_inside}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
 # The synchronous reset reaches every register through a buffer tree and the
-# reset logic, so it gets 700 ps inside the slice. The top launches it from one
-# register and buffers it to eight slices in the remaining 381 ps.
-set reset_delay [expr {$period - 30 - 700}]
-set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
+# reset logic, so it gets 670 ps inside the slice. The top launches it from
+# one register and buffers it to eight slices in the rest of the cycle.
+set reset_inside 670
+set_input_delay {*}$outside -max [expr {$period - 30 - $reset_inside}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 set data_outputs [get_ports {l2_ready bat_req bat_id[*] bat_key[*] bat_len[*]
   dsc_valid dsc_data[*] bist_done bist_fail sts_idle scan_out[*]}]
-set_output_delay {*}$outside -max $outside_delay $data_outputs
+set_output_delay {*}$outside -max [expr {$period - 30 - $output_inside}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

@@ -141,6 +141,45 @@ proc mend_setup_misses {} {
   puts "mended $mended setup misses by flavour"
 }
 
+# Hold the share of SLVT cells
+# Repair on the global routes reads the top's long wires slower than they
+# extract, and buys the difference with SLVT. On extracted wires, the SLVT
+# gates with the most setup slack at their output take their LVT twin, the
+# slackest first, until at most the given share of the logic cells is SLVT.
+# Only gates with at least the given slack change, and the repair rounds
+# that follow mend any path that the changes left short.
+proc limit_slvt_share {limit least_slack} {
+  set logic 0
+  set slvt 0
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr logic
+    if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
+    incr slvt
+    if {[$inst isDoNotTouch] || [[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+    set cell [get_cells [$inst getName]]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1} continue
+    set net [[sta::sta_to_db_pin $output] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set slack [get_property $output slack_max]
+    if {$slack eq "INF" || $slack < $least_slack} continue
+    lappend candidates [list $slack $cell ${stem}L]
+  }
+  set excess [expr {$slvt - int(floor($limit * $logic))}]
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} break
+    lassign $candidate slack cell twin
+    replace_cell $cell $twin
+    incr swapped
+  }
+  puts [format "SLVT: %d of %d logic cells, %d with %.0f ps to spare; %d changed to LVT, %.1f%% left" \
+    $slvt $logic [llength $candidates] $least_slack $swapped [expr {100.0 * ($slvt - $swapped) / $logic}]]
+}
+
 # Give the port registers a fast flavour
 # The slice's port budgets leave a window of a few ps between setup at the
 # slow corner and hold at the fast one, after uncertainty and derates on the

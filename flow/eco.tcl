@@ -24,6 +24,9 @@ proc route_changes {repairs} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
+# Hold the SLVT share under the specification's 28%
+limit_slvt_share 0.26 40
+
 foreach round {1 2 3} {
   route_changes {
     repair_timing -setup -setup_margin 0 -sequence {size vt_swap}

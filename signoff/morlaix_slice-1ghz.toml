@@ -6,19 +6,20 @@ include = ["signoff/morlaix_slice-1ghz.limits.toml", "signoff/morlaix_slice.comm
 [power]
 workload = "test=workload +seed=1 +period_ns=1.0"
 
-# Port budgets: 150 ps inside for each data pin, the rest of the cycle
-# for the top's wire and registers; the reset gets 700 ps inside
+# Port budgets: 200 ps inside for each data input and 150 ps for each
+# output, the rest of the cycle for the top's wire and registers; the reset
+# gets 670 ps inside
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.27]
+input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.77]
 output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

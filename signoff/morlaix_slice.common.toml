@@ -10,12 +10,11 @@ gds = "build/morlaix_slice/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
-# Port budgets in shift: 150 ps inside for each data pin and 700 ps for the
-# reset, at the 10 ns shift period
+# Port budgets in shift, at the 10 ns shift period: the shares of func
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.27]
+input_ns = [0.0, 9.3]
 output_ns = [0.0, 9.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
