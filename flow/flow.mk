@@ -105,9 +105,12 @@ slice-detail-route: slice-global-route
 	@$(call layout_stage,$(SLICE),5_2_detail_route,flow/detail_route.tcl,\
 	  $(SLICE)/5_1_global_route.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
 
+# scan_en is constant in both modes of the slice, so its buffer tree gets
+# one more round of repair with the constant off. The slice leaves scan_mode
+# unread.
 slice-eco: slice-detail-route
 	@$(call layout_stage,$(SLICE),5_3_eco,flow/eco.tcl,\
-	  $(SLICE)/5_2_detail_route.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV))
+	  $(SLICE)/5_2_detail_route.odb $(SLICE_LATE_COMMON),$(SLICE_LATE_ENV) ECO_FREE_PORTS=scan_en)
 
 slice-fill: slice-eco
 	@$(call layout_stage,$(SLICE),6_fill,flow/fill.tcl,\
