@@ -1,5 +1,18 @@
 # Morlaix-SIL build
 
+# Speed grades
+# One layout of each level is signed off at every grade. The 900mhz
+# configurations keep their release 1.0 names, the benches run on them, and
+# the layout flow closes at 1ghz, the constraints' default.
+GRADES = 900mhz 1ghz
+FLOW_GRADE = 1ghz
+signoff_suffix_1ghz = -1ghz
+
+# Sign-off configuration of a level at a grade: $(call signoff_name,LEVEL,GRADE)
+signoff_name = $(1)$(signoff_suffix_$(2))
+SLICE_SIGNOFFS = $(foreach grade,$(GRADES),$(call signoff_name,morlaix_slice,$(grade)))
+TOP_SIGNOFFS = $(foreach grade,$(GRADES),$(call signoff_name,morlaix,$(grade)))
+
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
@@ -9,10 +22,16 @@ include scripts/reports.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ci-parts bench bench-slice mutants early check-floorplan model signoff signoff-slice signoff-top \
-  release signoff-release
+.PHONY: all ci ci-parts bench bench-slice mutants lock early check-floorplan model signoff signoff-slice \
+  signoff-top release signoff-release
 
 all: slice top
+
+# One sign-off run: $(call signoff_run,CONFIGURATION,OPTIONS)
+define signoff_run
+	$(SIGNOFF) run signoff/$(1).toml $(2)
+
+endef
 
 # Specification and bench
 bench:
@@ -28,10 +47,16 @@ mutants:
 model:
 	$(MAKE) -C model
 
-# Constraints and taps before routing
+# Lock check of the configurations that the benches don't run
+LOCK_SIGNOFFS = $(filter-out morlaix_slice morlaix,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
+
+lock:
+	$(foreach name,$(LOCK_SIGNOFFS),$(call signoff_run,$(name),--only lock --out $(SIGNOFF_OUT)/lock-$(name)))
+
+# Constraints and taps before routing, at the grade that the flow closes at
 early: slice-place-detail top-synth
-	$(SIGNOFF) run signoff/morlaix_slice.toml --early $(SLICE)/3_4_place_detail.def
-	$(SIGNOFF) run signoff/morlaix.toml --early $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/$(call signoff_name,morlaix_slice,$(FLOW_GRADE)).toml --early $(SLICE)/3_4_place_detail.def
+	$(SIGNOFF) run signoff/$(call signoff_name,morlaix,$(FLOW_GRADE)).toml --early $(TOP)/1_synth.v
 
 check-floorplan: slice-check
 
@@ -41,14 +66,14 @@ check-floorplan: slice-check
 ci:
 	$(MAKE) -j3 --output-sync=target ci-parts
 
-ci-parts: bench bench-slice slice-equivalence early check-floorplan
+ci-parts: bench bench-slice lock slice-equivalence early check-floorplan
 
-# Full sign-off of both levels, slice first
+# Full sign-off of both levels, slice first, each at 900mhz and then 1ghz
 signoff-slice: slice-final
-	$(SIGNOFF) run signoff/morlaix_slice.toml
+	$(foreach name,$(SLICE_SIGNOFFS),$(call signoff_run,$(name)))
 
 signoff-top: top-final signoff-slice
-	$(SIGNOFF) run signoff/morlaix.toml
+	$(foreach name,$(TOP_SIGNOFFS),$(call signoff_run,$(name)))
 
 # Sign-off of both levels, then the project's own checks
 signoff: signoff-top
@@ -59,9 +84,14 @@ signoff: signoff-top
 # them, and the target fails at the end if any step failed. It starts only
 # from a clean work tree and an empty build folder, because the release's
 # figures must come from one rebuild of the commit that it names.
-RELEASE = 1.0
+RELEASE = 1.1
 RELEASE_RUN ?= release-$(RELEASE)
 RELEASE_LOG = build/release
+
+# Steps of the release, in order
+RELEASE_STEPS = slice-final $(foreach name,$(SLICE_SIGNOFFS),"signoff-release RELEASE_LEVEL=$(name)") \
+  top-final $(foreach name,$(TOP_SIGNOFFS),"signoff-release RELEASE_LEVEL=$(name)") \
+  checks "handoff HANDOFF_RUN=$(RELEASE_RUN)" check-abstract check-gds report-paths report-cells
 
 release:
 	@set -u; \
@@ -75,8 +105,7 @@ release:
 	summary=$(RELEASE_LOG)/summary.txt; \
 	echo "Morlaix-SIL release $(RELEASE), run $(RELEASE_RUN), commit $$(git rev-parse HEAD)" > $$summary; \
 	failed=0; \
-	for step in slice-final "signoff-release RELEASE_LEVEL=morlaix_slice" top-final "signoff-release RELEASE_LEVEL=morlaix" \
-	    checks "handoff HANDOFF_RUN=$(RELEASE_RUN)" check-abstract report-paths report-cells; do \
+	for step in $(RELEASE_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "release: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then status=PASS; else status=FAIL; failed=1; fi; \
@@ -85,6 +114,7 @@ release:
 	if [ $$failed = 0 ]; then echo "RELEASE PASS $(RELEASE_RUN)" | tee -a $$summary; \
 	else echo "RELEASE FAIL $(RELEASE_RUN)" | tee -a $$summary; exit 1; fi
 
-# The release bars of one level, RELEASE_LEVEL=morlaix_slice or morlaix
+# The release bars of one configuration, named by RELEASE_LEVEL (morlaix_slice,
+# morlaix_slice-1ghz, morlaix or morlaix-1ghz)
 signoff-release:
 	$(SIGNOFF) run signoff/$(RELEASE_LEVEL).toml --release
