@@ -35,17 +35,33 @@ check-bist-sim:
 check-scan-sim:
 	$(CHECK_ENV) scripts/scan_sim
 
-# Timing of the flattened hierarchy at SS and FF
+# Timing of the flattened hierarchy at SS and FF, at every grade
+# Each grade reads the parasitics of its own sign-off runs. Every grade runs
+# even after a miss, and the target fails if any grade failed.
+FLAT_GRADES ?= $(GRADES)
+
+# One grade: $(call flat_timing,GRADE)
+flat_timing = $(CHECK_ENV) SPEED_GRADE=$(1) FLAT_TOOL="$(PNR_RUN)" FLAT_OUT=build/checks/flat_timing/$(1) \
+  TOP_NETLIST=$(TOP)/$(CHECK_STAGE).v SLICE_NETLIST=$(SLICE)/$(CHECK_STAGE).v \
+  TOP_SIGNOFF=$(SIGNOFF_OUT)/$(call signoff_name,morlaix,$(1)) \
+  SLICE_SIGNOFF=$(SIGNOFF_OUT)/$(call signoff_name,morlaix_slice,$(1)) scripts/flat_timing
+
 check-flat-timing:
-	$(CHECK_ENV) FLAT_TOOL="$(PNR_RUN)" SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/flat_timing
+	@failed=""; \
+	$(foreach grade,$(FLAT_GRADES),$(call flat_timing,$(grade)) || failed="$$failed $(grade)"; ) \
+	if [ -n "$$failed" ]; then echo "check-flat-timing: FAIL at$$failed"; exit 1; fi; \
+	echo "check-flat-timing: PASS at $(FLAT_GRADES)"
 
 # Channels, clock figures, and the floorplan check of both levels
+# Clock skew and latency are figures of the one layout, which every grade's
+# sign-off measures alike, so they come from the 900mhz report.
 check-targets:
 	CHECK_LEVEL=slice CHECK_DEF=$(SLICE)/$(CHECK_STAGE).def \
 	  $(FLOORPLAN_CHECK)
 	CHECK_LEVEL=top CHECK_DEF=$(TOP)/$(CHECK_STAGE).def MACRO_LEFS=$(SLICE_LEF) \
 	  $(FLOORPLAN_CHECK)
-	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/targets.tcl
+	$(CHECK_ENV) SLICE_REPORT=$(SIGNOFF_OUT)/morlaix_slice/report.json \
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/targets.tcl
 
 # The top's hand-off abstract against its keep-out
 # It reads the LEF that make handoff writes, so it stays out of the checks

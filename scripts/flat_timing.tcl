@@ -1,16 +1,17 @@
 # Flat timing of the top with its slices
 
 # Read the settings
-foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_REPORT} {
+foreach name {SPEED_GRADE FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_REPORT} {
   if {![info exists ::env($name)]} {
     puts "flat timing: FAIL ($name not set)"
     exit 1
   }
 }
+set grade $::env(SPEED_GRADE)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set ::env(SIGNOFF_MODE) $mode
-puts "flat timing: $corner $mode"
+puts "flat timing: $grade $corner $mode"
 
 # Read the cells and both netlists
 set platform $::env(PLATFORM_DIR)
@@ -28,6 +29,7 @@ link_design -hier morlaix
 
 # Read the constraints as after the clock tree
 # The port budgets then count from the mean clock arrival, as at sign-off.
+# The constraints take the grade's period from SPEED_GRADE.
 set ::clock_tree_built 1
 read_sdc constraints/morlaix.sdc
 
@@ -48,6 +50,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
-puts [format "FIGURE flat %s %s setup_ns %.3f hold_ns %.3f parasitics %s" $corner $mode \
-  [expr {$setup / 1e-9}] [expr {$hold / 1e-9}] [expr {$parasitics ? "yes" : "no"}]]
+set period [[sta::find_clock clk_mp] period]
+puts [format "FIGURE flat %s %s grade %s clk_mp_ns %.3f setup_ns %.3f hold_ns %.3f parasitics %s" $corner $mode \
+  $grade [expr {$period / 1e-9}] [expr {$setup / 1e-9}] [expr {$hold / 1e-9}] [expr {$parasitics ? "yes" : "no"}]]
 exit 0
