@@ -18,16 +18,19 @@ TOP_HANDOFF_ENV = $(TOP_ENV) STAGE=$(HANDOFF_STAGE) THREADS=$(THREADS_SMALL)
 handoff_copy = $(RUN_STAGE) $(HANDOFF_STAGES) $(1) "$(3)" "$(2)" cp $(2) $(3)
 
 # List the files of each level for the manifest
+# Every file serves both speed grades but the SDC, which is written for each
+# mode and grade (morlaix.func.1ghz.sdc).
+handoff_sdcs = $(foreach mode,$(1),$(GRADES:%=.$(mode).%.sdc))
 HANDOFF_SLICE_FILES = $(addprefix $(HANDOFF_SLICE)/morlaix_slice, .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
-  $(SLICE_MODES:%=.%.sdc) .upf)
+  $(call handoff_sdcs,$(SLICE_MODES)) .upf)
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/morlaix, .gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
-  $(TOP_MODES:%=.%.sdc) .upf _bumps.csv)
+  $(call handoff_sdcs,$(TOP_MODES)) .upf _bumps.csv)
 
 # Release label of every hand-off file
 # The tools write into the raw folders, and each file is copied from there
-# with a first comment that names the release, the run and the commit. The
-# label is part of the copy's command line, so a new run name or commit
-# relabels every file while the raw files stay.
+# with a first comment that names the release, the run and the commit, and
+# for an SDC its speed grade. The label is part of the copy's command line,
+# so a new run name or commit relabels every file while the raw files stay.
 HANDOFF_RUN ?= unnamed
 HANDOFF_RAW = $(HANDOFF_STAGES)/raw
 RAW_SLICE = $(HANDOFF_RAW)/morlaix_slice
@@ -38,8 +41,10 @@ HANDOFF_LABEL = Morlaix-SIL release $(RELEASE), run $(HANDOFF_RUN), commit $(HAN
 # Label the files of one level: $(call handoff_label,FILES)
 handoff_label = for file in $(1); do \
   raw=$(HANDOFF_RAW)/$${file\#$(HANDOFF)/}; \
+  label="$(HANDOFF_LABEL)"; \
+  case $$file in *.sdc) grade=$${file%.sdc}; label="$$label, speed grade $${grade\#\#*.}" ;; esac; \
   $(RUN_STAGE) $(HANDOFF_STAGES) label_$$(basename $$file) "$$file" "$$raw flow/label_view.sh" \
-    flow/label_view.sh $$raw $$file "$(HANDOFF_LABEL)" || exit 1; \
+    flow/label_view.sh $$raw $$file "$$label" || exit 1; \
 done
 
 .PHONY: handoff handoff-slice handoff-top
@@ -59,12 +64,12 @@ handoff-slice: slice-gds slice-views
 	  "$(SLICE)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
 	  env $(SLICE_HANDOFF_ENV) SPEF_FILE=$(RAW_SLICE)/morlaix_slice.spef \
 	  $(PNR_RUN) flow/write_spef.tcl
-	@for mode in $(SLICE_MODES); do \
-	  $(RUN_STAGE) $(HANDOFF_STAGES) slice_sdc_$$mode "$(RAW_SLICE)/morlaix_slice.$$mode.sdc" \
+	@for grade in $(GRADES); do for mode in $(SLICE_MODES); do \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) slice_sdc_$${mode}_$$grade "$(RAW_SLICE)/morlaix_slice.$$mode.$$grade.sdc" \
 	    "$(SLICE)/$(HANDOFF_STAGE).odb $(SLICE_SDC) flow/write_sdc.tcl flow/common.tcl" \
-	    env $(SLICE_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(RAW_SLICE)/morlaix_slice.$$mode.sdc \
+	    env $(SLICE_HANDOFF_ENV) MODE=$$mode SPEED_GRADE=$$grade SDC_OUT=$(RAW_SLICE)/morlaix_slice.$$mode.$$grade.sdc \
 	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
-	done
+	done; done
 	@$(call handoff_copy,slice_upf,upf/morlaix_slice.upf,$(RAW_SLICE)/morlaix_slice.upf)
 	@$(call handoff_label,$(HANDOFF_SLICE_FILES))
 
@@ -93,12 +98,12 @@ handoff-top: top-gds
 	  "$(TOP)/$(HANDOFF_STAGE).odb flow/write_spef.tcl flow/common.tcl" \
 	  env $(TOP_HANDOFF_ENV) SPEF_FILE=$(RAW_TOP)/morlaix.spef \
 	  $(PNR_RUN) flow/write_spef.tcl
-	@for mode in $(TOP_MODES); do \
-	  $(RUN_STAGE) $(HANDOFF_STAGES) top_sdc_$$mode "$(RAW_TOP)/morlaix.$$mode.sdc" \
+	@for grade in $(GRADES); do for mode in $(TOP_MODES); do \
+	  $(RUN_STAGE) $(HANDOFF_STAGES) top_sdc_$${mode}_$$grade "$(RAW_TOP)/morlaix.$$mode.$$grade.sdc" \
 	    "$(TOP)/$(HANDOFF_STAGE).odb $(TOP_SDC) $(SLICE_LIB_SS) flow/write_sdc.tcl flow/common.tcl" \
-	    env $(TOP_HANDOFF_ENV) MODE=$$mode SDC_OUT=$(RAW_TOP)/morlaix.$$mode.sdc \
+	    env $(TOP_HANDOFF_ENV) MODE=$$mode SPEED_GRADE=$$grade SDC_OUT=$(RAW_TOP)/morlaix.$$mode.$$grade.sdc \
 	    $(PNR_RUN) flow/write_sdc.tcl || exit 1; \
-	done
+	done; done
 	@$(call handoff_copy,top_upf,upf/morlaix.upf,$(RAW_TOP)/morlaix.upf)
 	@$(call handoff_copy,top_bumps,power/bumps.csv,$(RAW_TOP)/morlaix_bumps.csv)
 	@$(call handoff_label,$(HANDOFF_TOP_FILES))
@@ -121,10 +126,20 @@ handoff: handoff-slice handoff-top
 	  echo "run $(HANDOFF_RUN)"; \
 	  echo "commit $$commit"; \
 	  echo "label in the first line of every file but the GDS and CSV: $(HANDOFF_LABEL)"; \
+	  echo "(an SDC's label adds its speed grade)"; \
 	  if [ -n "$$changed" ]; then \
 	    echo "work tree differs from the commit in:"; \
 	    echo "$$changed" | sed 's/^/  /'; \
 	  fi; \
+	  echo; \
+	  echo "One layout serves both speed grades. Each SDC serves one grade, with the clk_mp period"; \
+	  echo "of its create_clock in ps, and every other file serves both."; \
+	  for file in $(filter %.sdc,$(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES)); do \
+	    period=$$(sed -n 's/^create_clock -name clk_mp -period \([0-9.]*\) .*/\1/p' $$file); \
+	    if [ -z "$$period" ]; then echo "handoff: no clk_mp clock in $$file" >&2; exit 1; fi; \
+	    grade=$${file%.sdc}; \
+	    printf '  %-46s %-7s clk_mp %s\n' $${file#$(HANDOFF)/} $${grade##*.} $$period; \
+	  done; \
 	  echo; \
 	  (cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES))); \
 	} > $(HANDOFF)/MANIFEST.txt.new; \
