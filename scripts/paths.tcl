@@ -236,6 +236,45 @@ foreach row [concat [list $header] $rows] {
 }
 puts $channel ""
 puts $channel "The $agreement."
+
+# Write the worst slack of each group of slice pins
+# The slice's groups are its ports, and the top's are the same pins on all
+# eight slices, reached from the top's side (inputs) or left from the slice
+# (outputs). The table is what the slice-top split is derived from.
+if {$level eq "morlaix_slice"} {
+  set groups {
+    in l2_valid in l2_desc* in bat_grant* in bat_refuse in cfg_* in bist_start in rst_n in scan_in*
+    out l2_ready out bat_* out dsc_* out bist_* out sts_idle out scan_out*
+  }
+} else {
+  set groups {
+    in l2_valid in l2_desc* in bat_grant* in bat_refuse in cfg_* in bist_start in rst_n in scan_in*
+    out l2_ready out bat_req out bat_key* out bat_len* out bat_id* out dsc_* out bist_* out sts_idle out scan_out*
+  }
+}
+puts $channel ""
+puts $channel "Worst $check slack by group of slice pins"
+puts $channel ""
+foreach {direction group} $groups {
+  if {$level eq "morlaix_slice"} {
+    set pins [get_ports $group]
+    set through [expr {$direction eq "in" ? "-from" : "-to"}]
+  } else {
+    set pins [get_pins u_slice*/$group]
+    set through [expr {$direction eq "in" ? "-to" : "-through"}]
+  }
+  if {[llength $pins] == 0} {
+    fail "no slice pin matches $group"
+  }
+  set found [find_timing_paths -path_delay $side $through $pins -group_path_count 1]
+  if {[llength $found] == 0} {
+    puts $channel [format "%-4s %-12s %s" $direction $group "no constrained path"]
+    continue
+  }
+  set path [lindex $found 0]
+  puts $channel [format "%-4s %-12s %+8.1f  %s to %s" $direction $group [ps [$path slack]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $channel
 
 if {abs($worst - $signoff) > 0.5} {
