@@ -281,20 +281,17 @@ thread, beside the top's draws), 7 and 8 (6 threads each), and the top with
 
 The release's layouts are those of signoff-clean-4 (same DEFs, and GDS files
 that differ only in their dates), so the draws of run drc-seeds-4 count for
-them too. The distinct windows were counted as in signoff-clean-4, from the
-centre of the cell shapes in each window's cut of the GDS, with the die
-divided into the check's tiles, by a short script that was run once and is
-not kept in the repository. It gave again 87 of the slice's windows and 720
-of the top's for the earlier draws, and with the new ones 95 of the slice's
-120 and 841 of the top's 1,458. The count can be a few windows off, as
-signoff-clean-4 explains.
+them too. This record gave a count of the distinct windows of all these
+draws, made by a one-off script that is not kept in the repository. The
+count is withdrawn, because ``make`` can't repeat it: what each draw checked
+is its own sample in the table above.
 
 Not run or not checked
 ----------------------
 
 * Each DRC draw covers 36 of the slice's 120 windows and 292 of the top's
-  1,458. With the further draws below, about 25 of the slice's windows and
-  about 617 of the top's were never checked.
+  1,458. The draws overlap by an amount that no report gives, so part of
+  each die was never checked.
 * The worst-path report lists three paths a mode. Only its worst slack is
   compared with the sign-off report; the other slacks in the tables were
   not.

@@ -161,17 +161,10 @@ beside the sign-off, and seeds 5 and 6 on 7 threads each after it, so the
 times are longer than alone. The slice's seed 2 draw gave the
 same 15,082 markers as its draw on the layouts of signoff-clean-1.
 
-Windows of two draws may coincide. The distinct windows were counted from
-the position of each window's cut of the GDS, with the die divided into the
-check's tiles, by a short script run once and not kept in the repository, so
-this count can't be repeated with ``make``. By that count, 87 of the slice's
-120 windows and 720 of the top's 1,458 were drawn at least once. The count
-can be a few windows off, because a window whose shapes lie mostly beyond
-its edge is placed on the next tile (one window of the slice's draws and 14
-of the top's share a tile with another of their own draw). So about 33 of
-the slice's windows and about 740 of the top's were not checked by these
-runs. The top's draw with seed 2 on the layouts of signoff-clean-1 is not in
-this count, because its windows were not kept.
+Windows of two draws may coincide. This record gave a count of the distinct
+windows, made by a one-off script that is not kept in the repository. The
+count is withdrawn, because ``make`` can't repeat it: what each draw checked
+is its own sample above, and no report says how far the samples overlap.
 
 Hand-off views
 --------------

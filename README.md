@@ -72,9 +72,10 @@ Open in release 1.0, each with its reason:
   slice 4's descriptor clock gate stuck at 1, which changes no output by
   reasoning but is not proved (see *Testbench failures*).
 - DRC is judged on sampled windows of 10 um. Sign-off checks 36 of the
-  slice's 120 windows and 292 of the top's 1,458, and further draws on the
-  same layouts (runs drc-seeds-4 and drc-seeds-5) raise this to about 95 of
-  the slice's and 841 of the top's, so part of each die was never checked.
+  slice's 120 windows and 292 of the top's 1,458 in each draw, and further
+  draws with other seeds on the same layouts (runs drc-seeds-4 and
+  drc-seeds-5) passed too. The draws overlap by an amount that no report
+  gives, so part of each die was never checked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The latency bound of *Interface* is checked only for the traffic that the
