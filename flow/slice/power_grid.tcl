@@ -17,7 +17,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The rows beside the SRAM column end short of it, so the M5 straps are
+# shifted to put one pair of them just inside those rows' east end. With the
+# pair beyond the rows' end, the last 5 um of each row hung from a via 5 um
+# away, and a clock buffer placed there took the slice's largest drop.
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core_x [expr {[[$block getCoreArea] xMin] / $unit}]
+set sram_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend sram_x [expr {[[$inst getBBox] xMin] / $unit}]
+  }
+}
+set row_end 0.0
+foreach row [$block getRows] {
+  set x [expr {[[$row getBBox] xMax] / $unit}]
+  if {$x < [tcl::mathfunc::min {*}$sram_x]} {
+    set row_end [expr {max($row_end, $x)}]
+  }
+}
+set strap_offset [expr {fmod($row_end - 0.6 - $core_x, 5.4)}]
+puts [format "M5 straps every 5.4 um from %.3f um, rows beside the SRAMs end at %.3f um" \
+  [expr {$core_x + $strap_offset}] $row_end]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
