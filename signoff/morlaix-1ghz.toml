@@ -4,7 +4,7 @@ include = ["signoff/morlaix-1ghz.limits.toml", "power/sources.toml", "signoff/mo
 
 # The workload runs at the grade's period
 [power]
-workload = "test=workload +seed=1 +period_ns=1.0"
+workload = "test=workload,seed=1 +period_ns=1.0"
 
 [[mode]]
 name = "func"

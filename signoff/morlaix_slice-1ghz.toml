@@ -4,7 +4,7 @@ include = ["signoff/morlaix_slice-1ghz.limits.toml", "signoff/morlaix_slice.comm
 
 # The workload runs at the grade's period
 [power]
-workload = "test=workload +seed=1 +period_ns=1.0"
+workload = "test=workload,seed=1 +period_ns=1.0"
 
 # Port budgets: 200 ps inside for each data input and 150 ps for each
 # output, the rest of the cycle for the top's wire and registers; the reset
