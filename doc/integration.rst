@@ -41,7 +41,8 @@ Hand-off views
    * - SPEF
      - parasitics of the routed top and slice
    * - SDC
-     - constraints of the modes ``func``, ``shift`` and ``off``
+     - constraints of the modes ``func``, ``shift`` and ``off``, one file for
+       each mode and speed grade
    * - UPF
      - the domains VDD and VDD_SW, the clamps as isolation on VDD, and
        VDD_SW switched outside the die
@@ -50,6 +51,20 @@ Hand-off views
 
 The README gives the sign-off status and the measured figures of the
 database that made the views, with its run.
+
+Speed grades
+------------
+
+From release 1.1, one layout of the block serves two speed grades: 900 MHz
+(``clk_mp`` at 1.111 ns) and 1.0 GHz (1.000 ns). Only the ``clk_mp`` period
+differs. The GDS, abstract, timing models, netlist, SPEF, UPF and bump map
+are the same files for both grades, and only the SDC is written for each
+grade. Use the files whose name ends in ``.900mhz.sdc`` for a chip that runs
+the block at 900 MHz, and those ending in ``.1ghz.sdc`` at 1.0 GHz. The
+timing models carry no period, so they serve both. At 1.0 GHz the block
+keeps the same port delays as at 900 MHz (500 ps at the L2 ports, 390 ps at
+the channel ports), so the chip's side of each port has 111 ps less. The
+README says which grades are signed off.
 
 Hand-off files
 --------------
@@ -79,8 +94,9 @@ stops the run with its name. Stage logs are kept in
      - final netlist without taps and fillers, the slice as a black box
    * - ``morlaix.spef``
      - parasitics of the routed top
-   * - ``morlaix.func.sdc``, ``.shift.sdc``, ``.off.sdc``
-     - constraints of each mode
+   * - ``morlaix.MODE.GRADE.sdc``
+     - constraints of each mode (``func``, ``shift``, ``off``) at each speed
+       grade (``900mhz``, ``1ghz``), for example ``morlaix.func.1ghz.sdc``
    * - ``morlaix.upf``
      - power intent, as committed in ``upf/``
    * - ``morlaix_bumps.csv``
@@ -102,8 +118,8 @@ stops the run with its name. Stage logs are kept in
      - final netlist without taps and fillers
    * - ``morlaix_slice.spef``
      - parasitics of the routed slice
-   * - ``morlaix_slice.func.sdc``, ``.shift.sdc``
-     - constraints of each mode
+   * - ``morlaix_slice.MODE.GRADE.sdc``
+     - constraints of each mode (``func``, ``shift``) at each speed grade
    * - ``morlaix_slice.upf``
      - power intent, as committed in ``upf/``
 
@@ -160,11 +176,13 @@ It leaves the following open, and you should plan for each at chip level.
      - The sign-off's DRC checks the die in windows of 10 x 10 um and draws a
        sample of them in each run: 36 of the slice's 120 windows and 292 of
        the top's 1,458 (runs signoff-clean-4 and release-1.0). Further
-       draws on the same layouts (runs drc-seeds-4 and drc-seeds-5) brought
-       the windows checked at least once to about 95 of the slice's and
-       about 841 of the top's. Every window checked was free of markers
-       beyond those that the kit's stock blocks show, but the rest of each die was never checked, so run your chip
-       DRC over the whole block and not only at its boundary.
+       draws with other seeds on the same layouts (runs drc-seeds-4 and
+       drc-seeds-5) each checked a sample of the same size, and every window
+       checked was free of markers beyond those that the kit's stock blocks
+       show. The draws overlap, and no report counts the windows that they
+       checked together, so take only each draw's own sample as checked. The
+       rest of each die was never checked, so run your chip DRC over the
+       whole block and not only at its boundary.
    * - two mutants of the top survive
      - The testbench does not catch the clamp enable of slice 4 stuck open
        (the RTL slice drives its reset values while it is off, so an open

@@ -12,7 +12,8 @@ batch to its channel controller through an 8x8 crossbar. A GPU with six HBM
 stacks contains six copies of the block.
 
 The target is ASAP7, with ``clk_mp`` at 900 MHz in the SS corner
-(0.63 V, 100 C). The slices are on a switched supply (VDD_SW) and the top on
+(0.63 V, 100 C). From release 1.1 the same layout also has a 1.0 GHz speed
+grade (see `Speed grades`_). The slices are on a switched supply (VDD_SW) and the top on
 VDD. As built, the block holds 270,532 placed cells and 40 SRAMs (run
 signoff-clean-4), against about 206,000 cells in the first plan (see
 `Size as built`_).
@@ -530,7 +531,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk_mp``
-     - 1.111 ns
+     - 1.111 ns, or 1.000 ns at the 1.0 GHz grade
      - slices, matcher, crossbar, configuration on ``clk_mp``, power
        sequencer
    * - ``clk_reg``
@@ -585,14 +586,29 @@ up. A ``clk_reg`` reset alone leaves the traffic alone and is followed by
 the load-back. The port behaviour of both is specified in *Interface*,
 section *Resets*.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout of each level is signed off at two speed grades, 900 MHz and
+1.0 GHz. Only the ``clk_mp`` period differs between them. ``clk_reg``, scan
+shift, the port delays, corners, derates, uncertainty, outline and every
+other limit are the same. The constraints of each level take the period from
+the grade (``SPEED_GRADE``, ``900mhz`` or ``1ghz``), and each grade has a
+sign-off configuration of its own for each level: ``morlaix`` and
+``morlaix_slice`` at 900 MHz, ``morlaix-1ghz`` and ``morlaix_slice-1ghz`` at
+1.0 GHz. The layout flow closes at 1.0 GHz, which leaves the 900 MHz grade
+111 ps more on every path but those inside the slice's boundary shares,
+which are fixed in picoseconds (see `Slice-top boundary`_).
+
 Timing budgets
 --------------
 
-One ``clk_mp`` cycle is 1,111 ps. Take away the 30 ps uncertainty, the 5%
-derate on the part of the clock tree that launch and capture do not have in
-common (about 35 ps), and the flip-flop setup time (about 33 ps), and
-1,013 ps remain. The 5% derate on data divides this by 1.05, which leaves
-about 965 ps for logic and wire on any register-to-register path.
+One ``clk_mp`` cycle is 1,111 ps at the 900 MHz grade and 1,000 ps at the
+1.0 GHz grade. Take away the 30 ps uncertainty, the 5% derate on the part of
+the clock tree that launch and capture do not have in common (about 35 ps),
+and the flip-flop setup time (about 33 ps), and 1,013 ps or 902 ps remain.
+The 5% derate on data divides this by 1.05, which leaves about 965 ps or
+859 ps for logic and wire on any register-to-register path.
 
 A port budget is measured from the average clock arrival at the port's
 registers. It starts from the period less the outside delay and the
@@ -601,31 +617,95 @@ come off what is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 40 30 30
 
    * - path
-     - budget
-   * - slice output register to its pin, and slice pin to its input
-       register
-     - 150 ps for each, spent inside the slice
+     - 900 MHz
+     - 1.0 GHz
+   * - slice pin to its input register, inside the slice
+     - 200 ps
+     - 200 ps
+   * - slice output register to its pin, inside the slice
+     - 150 ps
+     - 150 ps
+   * - slice ``rst_n`` pin to every slice register, inside the slice
+     - 670 ps
+     - 670 ps
    * - slice ``bat_req`` to clamp, hash and matcher to the grant and refusal
        registers
      - one cycle, with the wire held to about 260 um by placing the
        matcher mid-band
+     - the same
    * - grant and refusal registers to the slice's input registers
+     - one cycle
      - one cycle
    * - pointer SRAM read data (about 240 ps with the derate) to field select
        to the next read address
      - one cycle, inside the slice
+     - the same
    * - slice ``dsc_data`` to clamp and crossbar to the channel register
      - one cycle, with wires of up to about 500 um
+     - the same
    * - L2 ports (500 ps outside) to and from the slice registers
      - 1,111 - 500 - 30 = 581 ps, about 553 ps after derate, less skew
+     - 1,000 - 500 - 30 = 470 ps, about 448 ps after derate, less skew
    * - channel ports (390 ps outside) to and from the channel registers and
        credit counters
      - 1,111 - 390 - 30 = 691 ps, about 658 ps after derate, less skew
+     - 1,000 - 390 - 30 = 580 ps, about 552 ps after derate, less skew
    * - register and power ports (4.0 ns outside, ``clk_reg``)
      - 10,000 - 4,000 - 30 = 5,970 ps, about 5,686 ps after derate, less skew
+     - the same
+
+Slice-top boundary
+~~~~~~~~~~~~~~~~~~
+
+Every slice pin goes straight to or comes straight from a slice register, so
+a path across the boundary has one part inside the slice and one in the top.
+The slice's constraints give the top's part as an outside delay: the period
+less 30 ps of uncertainty and the slice's inside share. One slice layout
+serves both grades, so the inside shares are the same number of picoseconds
+at both, and the top's part is 111 ps shorter at 1.0 GHz. Hold is held as
+strictly as before: every minimum outside delay is 0.
+
+The top is timed against the slice's timing views, which carry the slice's
+own delays from pin to register. The split therefore moves no slack at the
+top. It sets what the slice's own sign-off holds the slice's side to, and it
+was chosen so that the worst path of each kind keeps a comparable slack on
+both sides. The shares come from the first layouts of both levels closed at
+1.0 GHz (run grade-1), which still had the release 1.0 shares of 150 ps for
+every data pin and 700 ps for ``rst_n``. Slacks are at SS in ``func``, in ps,
+from the path report (``scripts/paths.tcl``) on that run's sign-off folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 16 22
+
+   * - pins
+     - slice side, run grade-1
+     - top side, run grade-1
+     - new inside share
+     - effect
+   * - data inputs
+     - +1.2 (``cfg_batch_max``), and hold at FF -1.5
+     - +105.5 (``scan_in`` of slice 7), +153.3 (``l2_desc``)
+     - 200 (was 150)
+     - 50 ps more for the slice, which needs room beside the hold delay on
+       each input; at least 55 ps stay with the top
+   * - data outputs
+     - +28.2 (``dsc_data``)
+     - +37.8 (``bat_key`` to the matcher's grant registers)
+     - 150 (unchanged)
+     - already comparable
+   * - ``rst_n``
+     - +90.8
+     - +32.6 (slice 7, the furthest from the sequencer)
+     - 670 (was 700)
+     - 30 ps more for the top, about 61 ps on each side
+
+At 900 MHz the same shares leave the top 111 ps more on every boundary path:
+881 ps outside for a data input, 931 ps for an output and 411 ps for
+``rst_n``.
 
 While the netlist is a trial, a long path is repaired in the RTL rather
 than in the flow. The aim
