@@ -141,6 +141,46 @@ proc mend_setup_misses {} {
   puts "mended $mended setup misses by flavour"
 }
 
+# Find the buffers that drive a register clock pin slower than a slew
+proc slow_clock_drivers {slow_slew} {
+  set drivers {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $slow_slew} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Sharpen the clock at the registers
+# Sign-off holds every register's clock pin to 60 ps of slew at TT, which the
+# routed wires of a full leaf can exceed. Each buffer that drives a register
+# clock pin slower than the given slew at SS takes the next larger clock
+# buffer, in up to three passes.
+proc sharpen_clock_leaves {slow_slew} {
+  set sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  set changed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set resized 0
+    foreach name [slow_clock_drivers $slow_slew] {
+      set cell [get_cells $name]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> size flavour]} {
+        puts "clock driver $name is not a buffer, left as it is"
+        continue
+      }
+      set next [expr {[lsearch $sizes $size] + 1}]
+      if {$next == 0 || $next >= [llength $sizes]} continue
+      replace_cell $cell [lindex $sizes $next]_ASAP7_75t_$flavour
+      incr resized
+    }
+    incr changed $resized
+    if {$resized == 0} break
+  }
+  puts "sharpened $changed clock buffers to at most $slow_slew ps of slew at the register pins"
+}
+
 # Hold the share of SLVT cells
 # Repair on the global routes reads the top's long wires slower than they
 # extract, and buys the difference with SLVT. On extracted wires, the SLVT

@@ -27,6 +27,15 @@ proc route_changes {repairs} {
 # Hold the SLVT share under the specification's 28%
 limit_slvt_share 0.26 40
 
+# Sharpen the clock leaves
+# 75 ps at SS reads about 54 ps at TT, against sign-off's 60 ps.
+# A level with no slow leaf is left as routed.
+if {[llength [slow_clock_drivers 75]] > 0} {
+  route_changes {
+    sharpen_clock_leaves 75
+  }
+}
+
 foreach round {1 2 3} {
   route_changes {
     repair_timing -setup -setup_margin 0 -sequence {size vt_swap}
