@@ -20,3 +20,6 @@ vars = { SPEED_GRADE = "1ghz" }
 name = "off"
 sdc = ["constraints/morlaix.sdc"]
 vars = { SPEED_GRADE = "1ghz" }
+
+[vars]
+slice_signoff = "morlaix_slice-1ghz"

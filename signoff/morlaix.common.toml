@@ -16,6 +16,8 @@ name = "morlaix_slice"
 lef = "build/morlaix_slice/views/morlaix_slice.lef"
 gds = "build/morlaix_slice/6_final.gds"
 lib = { slow = "build/morlaix_slice/views/morlaix_slice_SS.lib", typical = "build/morlaix_slice/views/morlaix_slice_TT.lib", fast = "build/morlaix_slice/views/morlaix_slice_FF.lib" }
+# the slice's sign-off at the same grade, whose power each copy counts with
+report = "build/signoff/$slice_signoff/report.json"
 
 # Drive and load of every port
 [[timing.port]]

@@ -16,3 +16,6 @@ vars = { SPEED_GRADE = "900mhz" }
 name = "off"
 sdc = ["constraints/morlaix.sdc"]
 vars = { SPEED_GRADE = "900mhz" }
+
+[vars]
+slice_signoff = "morlaix_slice"
