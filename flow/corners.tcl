@@ -94,6 +94,37 @@ proc pad_hold_misses {buffer_cell least_setup} {
   puts "padded $padded hold misses with $buffer_cell"
 }
 
+# Keep hold margin at the inputs of hardened blocks
+# The top times a block by its views, and flat timing across the hierarchy
+# reads hold at the block's input registers up to about 13 ps worse. Each
+# input pin of the named blocks with less hold slack than the margin gets a
+# delay buffer right at the pin, in up to two passes, where its setup slack
+# covers the buffer.
+proc pad_block_inputs {masters buffer_cell margin least_setup} {
+  set padded 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ni $masters} continue
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $hold >= $margin || ($setup ne "INF" && $setup < $least_setup)} continue
+        lappend pins $pin
+      }
+    }
+    foreach pin $pins {
+      set name [string map {/ _ . _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -buffer_name block_hold_${pass}_$name -net_name block_hold_net_${pass}_$name
+    }
+    incr padded [llength $pins]
+    if {[llength $pins] == 0} break
+  }
+  puts "padded $padded block inputs to $margin ps of hold with $buffer_cell"
+}
+
 # Change the flavour of the gates ahead of a pin
 # Where a check misses by a few ps and the other check at the same pin has
 # room, the gates that drive the pin (up to three, back through buffers and

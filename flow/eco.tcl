@@ -48,6 +48,16 @@ foreach round {1 2 3} {
   report_worst_slack -min
 }
 
+# Keep hold margin at the inputs of hardened blocks
+if {[info exists ::env(BLOCK_HOLD_MARGIN)]} {
+  route_changes {
+    pad_block_inputs $::env(BLOCK_MASTERS) BUFx2_ASAP7_75t_R $::env(BLOCK_HOLD_MARGIN) 30
+  }
+  puts "after padding the block inputs:"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair the nets of constant ports
 # Every mode of the top holds scan_en and scan_mode constant, and the timer
 # gives a constant net no slew, so no repair above sees the nets that they
