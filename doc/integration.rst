@@ -199,6 +199,18 @@ It leaves the following open, and you should plan for each at chip level.
      - The latency bound of *Interface* is checked only on the traffic that
        the testbench drives.
 
+Release 1.1
+-----------
+
+Release 1.1 is not made yet. Its layouts are closed at both grades, and the
+README lists what their sign-off runs have shown and what is open, among
+it flat hold at FF at the slices' L2 inputs. Until ``make release`` names a
+release 1.1 run, a hand-off of the current layouts says ``run unnamed`` in
+its manifest and labels. The keep-out, DRC sampling, SRAM estimates and
+surviving mutants of release 1.0 above hold for release 1.1 as well, with
+DRC draws of its own layouts: each sign-off run's, and the slice's draws
+with seeds 2, 3 and 4 (run drc-seeds-6).
+
 Floorplan at chip level
 -----------------------
 

@@ -87,6 +87,11 @@ same way. The block
 holds 8 x 30,071 + 29,964 = 270,532 placed cells and 236,829 synthesized.
 The first plan gave 8 x 24,000 + 14,000 = 206,000 cells.
 
+The layouts closed at 1.0 GHz (runs grades-1 and grades-2, counted by
+sign-off the same way) hold 26,445 synthesized and 29,733 placed cells in
+each slice and 22,210 and 30,338 in the top, so 8 x 29,733 + 30,338 =
+268,202 placed cells. The tables below are of run signoff-clean-4.
+
 Each level grows in layout by the classes below. A class is known by the
 names and masters that the flow's commands give to the cells they add.
 
@@ -836,7 +841,11 @@ stage's DEF. It leaves the taps and endcaps out, and their 54.1 um2 add
      - 55.8%
      - 55.3%
 
-The README's 55.8% is the final figure. Sign-off's placement check reports
+The slice closed at 1.0 GHz (run grades-1) has a core of 10,373.4 um2, and
+the floorplan check reads 52.6% after the scan swap, 54.3% after detailed
+placement and 55.3% final. Sign-off reads 55.9%.
+
+In run signoff-clean-4 the final figure is 55.8%. Sign-off's placement check reports
 ``core_area_um2`` 10,387.7, ``cell_area_um2`` 4,338.5 and
 ``macro_area_um2`` 1,404.5, and ``utilisation_pct`` 55.8. Its cell area
 thus leaves out the SRAMs and the taps, while its utilization counts both:

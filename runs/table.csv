@@ -45,3 +45,21 @@ ci-9,2026-12-21,6051354,both,CI from a clean clone (three make jobs),,,,,,,,runs
 drc-seeds-5,2026-12-21,9ace648,morlaix_slice,"DRC only (draws 6, 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst
 drc-seeds-5,2026-12-21,9ace648,morlaix,"DRC only (draws 7 and 8 of windows)",,,,,0,,,runs/release-1.0.rst
 ci-10,2026-12-21,d54e6cd,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
+grade-base,2026-12-22,bc0aa96,morlaix_slice,release 1.0 layout timed at 1.0 GHz (timing only),-27.5,-61.6,,,,,,runs/grade-1.rst
+grade-base,2026-12-22,bc0aa96,morlaix,release 1.0 layout timed at 1.0 GHz (timing only),-37.1,,7.6,,,,,runs/grade-1.rst
+grade-1,2026-12-22,bc0aa96,morlaix_slice,routed at 1.0 GHz (timing only),1.2,0,-1.5,,,,,runs/grade-1.rst
+grade-1,2026-12-22,bc0aa96,morlaix,routed at 1.0 GHz (timing only),5.7,0,9.9,,,,,runs/grade-1.rst
+grade-2,2026-12-22,90a76cd,morlaix_slice,routed at 1.0 GHz (timing only; slew misses),3.1,0,12.3,,,,,runs/grade-2.rst
+grade-2,2026-12-22,90a76cd,morlaix,routed at 1.0 GHz (timing only),21.4,0,12.5,,,,,runs/grade-2.rst
+grade-3,2026-12-22,2c4da7d,morlaix_slice,routed at 1.0 GHz (timing only),3.1,0,12.3,,,,,runs/grade-2.rst
+grid-2,2026-12-22,2c4da7d,morlaix_slice,full sign-off at 900 MHz (static drop 0.798% of 0.8%),3.1,0,12.3,0,0,10916,29789,runs/grid-2.rst
+power-1ghz-1,2026-12-22,70d5ae6,morlaix_slice,power and ir at 1.0 GHz,,,,,,,,runs/grid-2.rst
+grades-1,2026-12-22,92c8026,morlaix_slice,full sign-off at 900 MHz (SIGNOFF PASS),15.4,0,10.9,0,0,10916,29733,runs/grades-1.rst
+grades-1,2026-12-22,92c8026,morlaix_slice,full sign-off at 1.0 GHz (SIGNOFF PASS),15.4,0,10.9,0,0,10916,29733,runs/grades-1.rst
+grades-1,2026-12-22,92c8026,morlaix,full sign-off at 1.0 GHz (fail: clock slew 64.07 ps at TT),3.9,0,10.1,0,0,142841,30338,runs/grades-1.rst
+drc-seeds-6,2026-12-22,92c8026,morlaix_slice,"DRC only (draws 2, 3 and 4 of windows)",,,,,0,,,runs/grades-1.rst
+grades-2,2026-12-22,3362a75,morlaix,sign-off at 900 MHz without decks and bench-only checks,115.3,0,10.1,0,,142841,30338,runs/grades-1.rst
+grades-2,2026-12-22,3362a75,morlaix,full sign-off at 1.0 GHz (PASS; build folder rebuilt during the run),4.3,0,10.1,0,0,142841,30338,runs/grades-1.rst
+checks-grades-1,2026-12-22,92c8026,both,"own checks: upf, clamps, power-down, BIST, scan (pass)",,,,,,,,runs/grades-1.rst
+checks-grades-1,2026-12-22,3362a75,both,"own checks: flat timing (fail: FF hold -3 ps), targets (pass)",5,,-3,,,,,runs/grades-1.rst
+flat-2,2026-12-22,f268b44,morlaix,"timing sign-off at 1.0 GHz (pass), power/ir/levels at 900 MHz (pass), flat FF hold at 900 MHz",4.3,0,-1,,,,,runs/grades-1.rst
