@@ -264,13 +264,13 @@ top-detail-route: top-global-route
 	  $(TOP)/5_1_global_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV))
 
 # The top's scan controls are constant in every mode, so their nets get one
-# more round of repair with the constants off. Every slice input keeps 20 ps
+# more round of repair with the constants off. Every slice input keeps 30 ps
 # of hold at the top, because flat timing reads hold at slice 7's input
 # registers about 13 ps worse than the slice's views do.
 top-eco: top-detail-route
 	@$(call layout_stage,$(TOP),5_3_eco,flow/eco.tcl,\
 	  $(TOP)/5_2_detail_route.odb $(TOP_LATE_COMMON),$(TOP_LATE_ENV) ECO_FREE_PORTS="scan_en scan_mode" \
-	  BLOCK_MASTERS=morlaix_slice BLOCK_HOLD_MARGIN=20)
+	  BLOCK_MASTERS=morlaix_slice BLOCK_HOLD_MARGIN=30)
 
 top-fill: top-eco
 	@$(call layout_stage,$(TOP),6_fill,flow/fill.tcl,\
