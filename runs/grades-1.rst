@@ -83,8 +83,24 @@ reads these pins through the slice's timing views and the slice alone
 through its own mean, and both read the same paths with 10 ps or more of
 hold. Run flat-2 gives every slice input pin that the top reads with less
 than 20 ps of hold a delay buffer at the pin in the top's ECO (114 pins):
-flat hold at FF improved to -1 ps, on ``l2_valid[0]`` into slice 0, and
-stays open (see below).
+flat hold at FF at 900 MHz improved to -1 ps, on ``l2_valid[0]`` into
+slice 0. The rest of that flat run read another build folder, because the
+worktree's build link was moved to the next trial while it ran, and is not
+counted. Run flat-3 (commit 9010ddd) raised the margin to 30 ps (514 pins
+padded), timed the top at 1.0 GHz (parasitics, slack, electrical and
+corners pass) and ran the flat check again:
+
+.. code-block:: text
+
+   FIGURE flat SS func grade 900mhz clk_mp_ns 1.111 setup_ns 0.116 hold_ns 0.031
+   FIGURE flat FF func grade 900mhz clk_mp_ns 1.111 setup_ns 0.264 hold_ns 0.000
+   FIGURE flat SS func grade 1ghz clk_mp_ns 1.000 setup_ns 0.005 hold_ns 0.031
+   FIGURE flat FF func grade 1ghz clk_mp_ns 1.000 setup_ns 0.153 hold_ns 0.000
+   check-flat-timing: PASS at 900mhz 1ghz
+
+The worst flat hold is now +0.14 ps, on ``ch_credit[0]`` into
+``u_matcher.credit_return_q[0]``, a path of the top alone, which the top's
+own sign-off reads with more.
 
 Figures
 -------
@@ -263,10 +279,12 @@ The draws overlap by an amount that no report gives.
 Not run or not checked
 ----------------------
 
-* The top of the last commit (with the hold buffers of run flat-2) has had
-  only a timing sign-off at 1.0 GHz, power, ir and levels at 900 MHz, flat
-  timing and the read-back checks. Its full sign-off at both grades is part
-  of ``make release``.
+* The top of commit 9010ddd (with the hold buffers of run flat-3) has had
+  only a timing sign-off at 1.0 GHz and flat timing (run flat-3); the top
+  of run flat-2 had power, ir and levels at 900 MHz and the read-back
+  checks. Its full sign-off at both grades is part of ``make release``.
+* Flat hold passes by 0.1 ps, which leaves nothing for a change of the
+  layout.
 * The project's gate-level checks (UPF, clamps, power-down, BIST, scan) ran
   on the netlists of 92c8026 (run checks-grades-1) and passed. The top's
   later changes add clock buffer sizes and hold buffers only; they were not

@@ -4,13 +4,14 @@ Morlaix-SIL is the row-locality stream interleaver of one GPU memory
 partition. It takes 64-bit requests from eight L2 ports, sorts each port's
 requests by DRAM bank and row in a slice of its own, and sends them as
 batches of same-row requests to the eight channel controllers of one HBM
-stack. The block is built in ASAP7 for 900 MHz at the slow corner, with its
+stack. The block is built in ASAP7 and signed off at the slow corner at
+900 MHz and, from release 1.1, at 1.0 GHz on the same layout, with its
 eight request slices (`morlaix_slice`, hardened once and placed eight times)
 on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
 ![Top level after routing](doc/images/morlaix.png)
 
-The top level after routing (run release-1.0): seven slices in the north
+The top level after routing (run grades-2, commit 3362a75): seven slices in the north
 row, slice 7 under the north-east keep-out, and the top's logic in the south
 band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
 pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
@@ -18,64 +19,96 @@ and `top-final-picture`).
 
 ## Status
 
-Release 1.0 is commit 9ace648 (tag `release-1.0`). `make release`, run in
-one piece from a clean checkout of that commit with an empty build folder
-and nothing else running (run release-1.0, 1 h 56 min), rebuilt both levels
-to GDS, gave `SIGNOFF PASS` at the release bars for the slice (29 checks)
-and for the top (30 checks), passed every one of the project's own checks,
-read the top's abstract back, and wrote the hand-off views of release 1.0.
-Every figure in the table below comes from that run, but for the slice's
-utilization at the floorplan, and each is the same as in the earlier clean
-run signoff-clean-4 (commit bb9d42a), whose routed
-layouts are the same. The worst paths of each level and what limits them
-are in the run's record, `runs/release-1.0.rst`.
+Release 1.0 is commit 9ace648 (tag `release-1.0`), signed off at 900 MHz by
+run release-1.0 (`runs/release-1.0.rst`). It stays buildable from its tag.
 
-| target | limit | measured | met | run (commit) |
+Release 1.1 adds a 1.0 GHz speed grade of the same layout (*Plan*, section
+*Speed grades*): one layout of each level, signed off by `morlaix_slice` and
+`morlaix` at 900 MHz and by `morlaix_slice-1ghz` and `morlaix-1ghz` at
+1.0 GHz. The layout flow now closes both levels at 1.0 GHz, and commit
+3362a75 builds the layouts below. Their sign-off runs (runs grades-1 and
+grades-2, `runs/grades-1.rst`) ended:
+
+    SIGNOFF PASS morlaix_slice: 28 passed
+    SIGNOFF PASS morlaix_slice-1ghz: 28 passed
+    SIGNOFF PASS morlaix-1ghz: 29 passed (see the note below)
+    SIGNOFF PARTIAL morlaix: 17 of 17 checks that ran passed
+
+The slice's runs are of commit 92c8026, whose slice layout is the same, file
+for file, as that of 3362a75. The top's 900 MHz run left out the checks that do
+not depend on the grade, which the 1.0 GHz run made on the same files. The
+top's 1.0 GHz run did not run alone on its files: the top was rebuilt in the
+same build folder while it ran, so it is not counted as that layout's
+sign-off (the record says which checks that can touch). Commit 9010ddd
+adds hold buffers at the slices' inputs in the top (runs flat-2 and
+flat-3), because flat timing across the hierarchy missed hold at FF by
+3 ps on the layouts of 3362a75. That top has had a timing sign-off at
+1.0 GHz and flat timing at both grades (run flat-3), and the top of the step
+before it power and drop at 900 MHz and the read-back checks (run flat-2),
+but not yet the rest of sign-off.
+
+**Release 1.1 is not made yet.** `make release` from a clean checkout, which
+runs the release bars of all four configurations in a row, and the tag
+`release-1.1` are the next step. Until then the figures below come from the
+runs named, not from one rebuild of a release commit.
+
+| target | limit | 900 MHz | 1.0 GHz | met | run (commit) |
+|---|---|---|---|---|---|
+| clk_mp setup at SS, every mode, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +15.4 ps; top +115.3 ps | slice +15.4 ps; top +4.3 ps | yes | grades-1 (92c8026), grades-2 (3362a75) |
+| hold at FF, every mode, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top +10.1 ps | slice +10.9 ps; top +10.1 ps | yes | grades-1, grades-2 |
+| flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | setup +116 ps; hold +0.1 ps | setup +5 ps; hold +0.1 ps | yes, by 0.1 ps | flat-3 (9010ddd) |
+| static IR drop at 1.25 x peak power | slice 0.8%, top 1.6% per rail | slice 0.27%; top VDD_SW 0.92%, VSS 0.82%, VDD 0.48% (run flat-2) | slice 0.30%; top VDD_SW 0.98%, VSS 0.88%, VDD 0.53% | yes (SRAM power an estimate) | grades-1, grades-2 |
+| power at the workload | no limit (estimate) | slice 49.0 mW; whole block 398.7 mW (run flat-2) | slice 52.6 mW; whole block 428.5 mW | not a target | grades-1, grades-2 |
+
+| target | limit | measured, both grades | met | run (commit) |
 |---|---|---|---|---|
-| clk_mp setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +0.6 ps; top +75.2 ps; flat across the hierarchy +61 ps | yes | release-1.0 (9ace648) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | slice +1.6 ps; top +7.6 ps; flat +9 ps (FF) | yes | release-1.0 (9ace648) |
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | release-1.0 (9ace648) |
-| throughput, workload run | at least 90% | 96.4% | yes | release-1.0 (9ace648) |
-| die area at RTL freeze | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,931 um2 (55.08 x 198.45 um); top 142,840 um2 (534.38 x 267.30 um) | yes | release-1.0 (9ace648) |
-| slice cells | planned 24,000; ceiling 48,000 | 26,805 synthesized, 30,071 placed (`OPEN_ROWS` = 3) | under the ceiling, 12% over the plan (*Plan*, section *Size as built*) | release-1.0 (9ace648) |
-| top cells of its own | planned 14,000; ceiling 28,000 | 22,389 synthesized, 29,964 placed | under the ceiling, 60% over the plan (*Plan*, section *Size as built*) | release-1.0 (9ace648) |
-| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 53.1% at the floorplan, 55.8% final | yes, at the floorplan | floorplan: signoff-clean-4 (bb9d42a); final: release-1.0 (9ace648) |
-| SLVT share per level | at most 28% | slice 5.8%, top 23.1% | yes | release-1.0 (9ace648) |
-| channels between slices | at most 12 um | 11.88 um | yes | release-1.0 (9ace648) |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | yes | release-1.0 (9ace648) |
-| keep-out in the hand-off abstract | open on M1 to M7 | open on M1 to M7 and the implant layers, closed on M8 and M9 (`make check-abstract`) | yes | release-1.0 (9ace648) |
-| static IR drop at 1.25 x peak power | 3% per rail: slice 0.8%, top 1.6% at peak | slice 0.26%; top VDD_SW 0.92%, VSS 0.83%, VDD 0.49% | yes (SRAM power an estimate) | release-1.0 (9ace648) |
-| clock skew and clock-pin slew | port skew 55 ps, slew 60 ps at TT | slice skew 11.9 ps, slew 31.4 ps; top port skew 16.1 ps, slew 44.0 ps | yes | release-1.0 (9ace648) |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew; the rest of each die is unchecked | release-1.0 (9ace648) |
-| power at the workload | no limit (estimate) | slice 49.1 mW; whole block 399.8 mW | not a target | release-1.0 (9ace648) |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | yes | release-1.0 (9ace648) |
-| BIST from the register port on the final netlists | no fail | pass | yes | release-1.0 (9ace648) |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | release-1.0 (9ace648) |
-| scan shift through every chain | every chain | 35 of 35 | yes | release-1.0 (9ace648) |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | release-1.0 (9ace648) |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | grades-1, grades-2 |
+| throughput, workload run | at least 90% | 96.4% (a bench figure in cycles, the same at both grades) | yes | grades-1 |
+| die area | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,915.8 um2 (55.08 x 198.18 um); top 142,840.8 um2 (534.38 x 267.30 um, less the 50 x 50 um keep-out) | yes | grades-1, grades-2 |
+| slice cells | planned 24,000; ceiling 48,000 | 26,445 synthesized, 29,733 placed (`OPEN_ROWS` = 3) | under the ceiling, 10% over the plan | grades-1 |
+| top cells of its own | planned 14,000; ceiling 28,000 | 22,210 synthesized, 30,338 placed | under the ceiling (*Plan*, section *Size as built*) | grades-2 |
+| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 52.6% at the scan swap by the floorplan check (53.1% with taps), 55.9% final | yes, at the floorplan | grades-1 |
+| SLVT share per level | at most 28% | slice 5.8%, top 26.0% | yes | checks-grades-1 |
+| channels between slices | at most 12 um | 11.88 um | yes | checks-grades-1 |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside; the top's GDS empty below M8 there (`make check-gds`) | yes | checks-grades-1 |
+| clock skew and clock-pin slew | port skew 5% of the period (55.6 or 50 ps), slew 60 ps at TT | slice port skew 9.4 ps, slew 38.6 ps; top port skew 18.7 ps, slew 51.9 ps | yes | grades-1, grades-2 |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew; the rest of each die is unchecked | grades-1, grades-2 |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | yes | checks-grades-1 |
+| BIST from the register port on the final netlists | no fail | pass, and the faulty memory is caught | yes | checks-grades-1 |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | checks-grades-1 |
+| scan shift through every chain | every chain | 35 of 35 | yes | checks-grades-1 |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | grades-1, grades-2 |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
-lists the two later changes and their reasons). The testbench changed after
-that, and the RTL did not.
+lists the two later changes and their reasons), and the 1.0 GHz grade
+changed no RTL and added no timing exception. The testbench is locked from
+release 1.0 on.
 
 Closed: the specification and its review, the protocol models (run
 model-2), the RTL of both levels, the testbench (all twelve runs pass;
-coverage and both mutant draws pass), the constraints of every mode, both
-layouts with their hand-off views, sign-off at both levels, and release 1.0.
-`signoff/pending` is empty, because no check fails.
+coverage and both mutant draws pass), the constraints of every mode at both
+grades, both layouts closed at 1.0 GHz, and release 1.0. `signoff/pending` is
+empty, because no check fails on the last layouts that each ran on.
 
-Open in release 1.0, each with its reason:
+Open, each with its reason:
 
+- Flat hold across the hierarchy passes by only 0.1 ps at FF (run flat-3).
+  Flat timing refers the block's inputs to its mean clock arrival, 243 ps at
+  FF, while the slices' port registers are clocked near 300 ps, so the top
+  keeps 30 ps of hold at every slice input, where setup has over 100 ps to
+  spare.
+- Release 1.1: `make release` and the tag, as above. The layouts of release
+  1.1 differ from those of release 1.0, so its DRC draws are new: the
+  slice's own with seeds 2, 3 and 4 (run drc-seeds-6), and the top's only
+  the draw of its sign-off run.
 - Two mutants of the top survive the bench: the clamp enable of slice 4
   stuck open, because the RTL slice drives its reset values while it is off
   and the bench may not force values inside the design, and the test pin of
   slice 4's descriptor clock gate stuck at 1, which changes no output by
   reasoning but is not proved (see *Testbench failures*).
-- DRC is judged on sampled windows of 10 um. Sign-off checks 36 of the
-  slice's 120 windows and 292 of the top's 1,458 in each draw, and further
-  draws with other seeds on the same layouts (runs drc-seeds-4 and
-  drc-seeds-5) passed too. The draws overlap by an amount that no report
-  gives, so part of each die was never checked.
+- DRC is judged on sampled windows of 10 um: 36 of the slice's 120 windows
+  and 292 of the top's 1,458 in each draw. The draws overlap by an amount
+  that no report gives, so part of each die was never checked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The latency bound of *Interface* is checked only for the traffic that the
@@ -91,29 +124,32 @@ The test command, which CI runs, is
     make -k ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of both levels, the slice flow through detailed placement with the
-equivalence check of the placed netlist against the RTL, the early sign-off
-of both levels (which takes the slice through routing for its views), and
-the floorplan check. It runs these targets in one make with three jobs,
-and prints each target's output in one piece when it ends. From a clean
-checkout of commit d54e6cd, with an empty home folder, it took 8 minutes
-and passed (run ci-10), with nothing else running.
+of both levels at 900 MHz, the lock check of the two 1.0 GHz configurations,
+the slice flow through detailed placement with the equivalence check of the
+placed netlist against the RTL, the early sign-off of both levels at
+1.0 GHz, the grade that the flow closes at (which takes the slice through
+routing for its views), and the floorplan check. It runs these targets in
+one make with three jobs, and prints each target's output in one piece when
+it ends. From a clean
+checkout of commit 082900f, with an empty home folder, it took 8 min 42 s
+and passed (run ci-11), with layout runs going on beside it. The later
+commits change the top's ECO settings and documents, which CI does not run.
 
 | command | what it does |
 |---|---|
 | `make ci` | the CI run above |
 | `make slice`, `make top` | the flow of each level through detailed placement, skipping stages whose inputs are unchanged |
 | `make slice-final`, `make top-final` | each level through clock tree, routing, fill, GDS and (for the slice) its LEF and Liberty views |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` (see *Integration notes*) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, with an SDC for each mode and grade (see *Integration notes*) |
 | `make top-supply-drop` | the flow's own static drop analysis of the top from its bumps |
-| `make checks` | the project's own checks on the routed databases (`scripts/README.rst`) |
+| `make checks` | the project's own checks on the routed databases, flat timing at both grades (`scripts/README.rst`) |
 | `make report-cells` | the growth of each level from synthesized to placed cells, by class |
-| `make check-abstract` | the read-back check of the top's hand-off abstract against its keep-out, after `make handoff` |
+| `make check-abstract`, `make check-gds` | the read-back checks of the top's hand-off abstract and GDS against the keep-out, after `make handoff` |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` (about 2 hours, up to 18 GB) |
-| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of each level, `make checks`, the hand-off of release 1.0, the abstract check and both reports (about 2 hours) |
-| `make report-paths` | the three worst setup and hold paths of every mode of both levels, after a sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of all four configurations, then `make checks` (about four hours) |
+| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of all four configurations, `make checks`, the hand-off of release 1.1, both read-back checks and both reports (about four hours) |
+| `make report-paths` | the three worst setup and hold paths of every mode of all four configurations, and the worst slack of each group of slice pins, after a sign-off |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level counts as signed off. The tools that each
