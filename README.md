@@ -35,7 +35,7 @@ grades-2, `runs/grades-1.rst`) ended:
     SIGNOFF PARTIAL morlaix: 17 of 17 checks that ran passed
 
 The slice's runs are of commit 92c8026, whose slice layout is the same, file
-for file, as that of 3362a75. The top's 900 MHz run left out the checks that do
+for file, as those of 3362a75 and 9010ddd. The top's 900 MHz run left out the checks that do
 not depend on the grade, which the 1.0 GHz run made on the same files. The
 top's 1.0 GHz run did not run alone on its files: the top was rebuilt in the
 same build folder while it ran, so it is not counted as that layout's
