@@ -65,3 +65,4 @@ checks-grades-1,2026-12-22,3362a75,both,"own checks: flat timing (fail: FF hold 
 flat-2,2026-12-22,f268b44,morlaix,"timing sign-off at 1.0 GHz (pass), power/ir/levels at 900 MHz (pass), flat FF hold at 900 MHz",4.3,0,-1,,,,,runs/grades-1.rst
 flat-3,2026-12-22,9010ddd,both,"timing sign-off of the top at 1.0 GHz, flat timing at both grades (pass)",5,0,0.1,,,,,runs/grades-1.rst
 ci-11,2026-12-22,082900f,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
+ci-12,2026-12-22,9335733,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst

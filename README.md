@@ -131,9 +131,8 @@ placed netlist against the RTL, the early sign-off of both levels at
 routing for its views), and the floorplan check. It runs these targets in
 one make with three jobs, and prints each target's output in one piece when
 it ends. From a clean
-checkout of commit 082900f, with an empty home folder, it took 8 min 42 s
-and passed (run ci-11), with layout runs going on beside it. The later
-commits change the top's ECO settings and documents, which CI does not run.
+checkout of commit 9335733, with an empty home folder and nothing else
+running, it took 7 min 11 s and passed (run ci-12).
 
 | command | what it does |
 |---|---|
