@@ -68,6 +68,11 @@ proc report_corner_timing {stage} {
   puts "timing of $stage in $report"
 }
 
+# Name a pad buffer after its pin
+proc pad_name {pin} {
+  return [string map {/ _ . _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+}
+
 # Pad the hold misses that repair leaves
 # Repair keeps its own setup reserve and leaves register inputs that miss
 # hold by a few ps where setup has less than that reserve to spare (inputs
@@ -86,7 +91,7 @@ proc pad_hold_misses {buffer_cell least_setup} {
       puts [format "hold miss at %s (%.1f ps) kept: setup slack %.1f ps" [get_full_name $pin] $hold $setup]
       continue
     }
-    set name [string map {/ _ . _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+    set name [pad_name $pin]
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
       -buffer_name hold_pad_$name -net_name hold_pad_net_$name
     incr padded
@@ -96,7 +101,7 @@ proc pad_hold_misses {buffer_cell least_setup} {
 
 # Keep hold margin at the inputs of hardened blocks
 # The top times a block by its views, and flat timing across the hierarchy
-# reads hold at the block's input registers up to about 13 ps worse. Each
+# reads hold at the block's input registers worse than the views do. Each
 # input pin of the named blocks with less hold slack than the margin gets a
 # delay buffer right at the pin, in up to two passes, where its setup slack
 # covers the buffer.
@@ -115,7 +120,7 @@ proc pad_block_inputs {masters buffer_cell margin least_setup} {
       }
     }
     foreach pin $pins {
-      set name [string map {/ _ . _ \\ {} [ _ ] _ $ _} [get_full_name $pin]]
+      set name [pad_name $pin]
       insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
         -buffer_name block_hold_${pass}_$name -net_name block_hold_net_${pass}_$name
     }

@@ -30,9 +30,10 @@ limit_slvt_share 0.26 40
 # Sharpen the clock leaves
 # 75 ps at SS reads about 54 ps at TT, against sign-off's 60 ps.
 # A level with no slow leaf is left as routed.
-if {[llength [slow_clock_drivers 75]] > 0} {
+set clock_slew 75
+if {[llength [slow_clock_drivers $clock_slew]] > 0} {
   route_changes {
-    sharpen_clock_leaves 75
+    sharpen_clock_leaves $clock_slew
   }
 }
 
