@@ -29,7 +29,7 @@ set rules {
   {fill      {FILLER_}                                {^(FILLER|DECAP)}}
   {taps      {TAP_TAPCELL_ROW_ PHY_EDGE_ROW_}         {^TAPCELL_}}
   {clock     {clkbuf_leaf_ clkbuf_sram_ clkbuf_ clkload clkdelay_} {^BUF}}
-  {hold      {hold hold_pad_}                         {^BUF}}
+  {hold      {hold hold_pad_ block_hold_}             {^BUF}}
   {port      {input input_ output output_}            {^BUF}}
   {repair    {rebuffer load_slew max_length}          {^(BUF|INV)}}
   {clone     {clone}                                  {.}}

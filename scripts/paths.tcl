@@ -244,12 +244,12 @@ puts $channel "The $agreement."
 if {$level eq "morlaix_slice"} {
   set groups {
     in l2_valid in l2_desc* in bat_grant* in bat_refuse in cfg_* in bist_start in rst_n in scan_in*
-    out l2_ready out bat_* out dsc_* out bist_[df]* out sts_idle out scan_out*
+    out l2_ready out bat_* out dsc_* out bist_done out bist_fail out sts_idle out scan_out*
   }
 } else {
   set groups {
     in l2_valid in l2_desc* in bat_grant* in bat_refuse in cfg_* in bist_start in rst_n in scan_in*
-    out l2_ready out bat_req out bat_key* out bat_len* out bat_id* out dsc_* out bist_[df]* out sts_idle out scan_out*
+    out l2_ready out bat_req out bat_key* out bat_len* out bat_id* out dsc_* out bist_done out bist_fail out sts_idle out scan_out*
   }
 }
 puts $channel ""
