@@ -47,10 +47,15 @@ flat-3), because flat timing across the hierarchy missed hold at FF by
 before it power and drop at 900 MHz and the read-back checks (run flat-2),
 but not yet the rest of sign-off.
 
-**Release 1.1 is not made yet.** `make release` from a clean checkout, which
-runs the release bars of all four configurations in a row, and the tag
-`release-1.1` are the next step. Until then the figures below come from the
-runs named, not from one rebuild of a release commit.
+**Release 1.1 is not made yet.** `make release` of commit 9ef7678 (run
+release-1.1, `runs/release-1.1.rst`) rebuilt both levels from a clean
+checkout and ended `SIGNOFF PASS` for all four configurations, with the
+figures below (top setup at SS +115.3 ps at 900 MHz and +4.3 ps at 1.0 GHz,
+placed top cells 30,852), and passed `make checks`, the hand-off and both
+read-backs, but two of the project's reports failed (`make report-paths`
+and `make report-cells`, fixed in the next commit), so the run ended
+`RELEASE FAIL` and no commit is tagged `release-1.1`. A release run of the
+fixed commit is the next step.
 
 | target | limit | 900 MHz | 1.0 GHz | met | run (commit) |
 |---|---|---|---|---|---|
@@ -97,10 +102,11 @@ Open, each with its reason:
   FF, while the slices' port registers are clocked near 300 ps, so the top
   keeps 30 ps of hold at every slice input, where setup has over 100 ps to
   spare.
-- Release 1.1: `make release` and the tag, as above. The layouts of release
-  1.1 differ from those of release 1.0, so its DRC draws are new: the
-  slice's own with seeds 2, 3 and 4 (run drc-seeds-6), and the top's only
-  the draw of its sign-off run.
+- Release 1.1: run release-1.1 failed on two reports only; `make release`
+  of the fixed commit and the tag are still to do. The layouts of release
+  1.1 have only the DRC draw of each sign-off run (36 of the slice's 120
+  windows, 292 of the top's 1,458); the slice's seeds 2, 3 and 4 (run
+  drc-seeds-6) were drawn on the slice of commit 92c8026.
 - Two mutants of the top survive the bench: the clamp enable of slice 4
   stuck open, because the RTL slice drives its reset values while it is off
   and the bench may not force values inside the design, and the test pin of
