@@ -50,9 +50,16 @@ The next commit names the two BIST outputs one by one in the path report
 and counts ``block_hold_*`` as hold buffers. Neither script touches the
 layout, so ``make report-cells`` was run again with the fixed script on this
 run's build folder: it passed, with 8,644 cells added and 2 removed at the
-top, 1,463 of them hold buffers. ``make report-paths`` was started in the
-same way; its result is in the run table. A release of the fixed commit,
-which must be rebuilt from a clean checkout, is the next step.
+top, 1,463 of them hold buffers. ``make report-paths`` run again in the same
+way got past the group table and then failed at the next step: in the
+slice's ``shift`` mode at FF it found a worst hold slack of +13.2 ps where
+the sign-off report gives +10.9 ps, more than the 0.5 ps it allows, so it
+stopped (``worst hold slack differs from sign-off by more than 0.5 ps``).
+The slice's ``func`` mode agreed at SS and FF, and the slice's ``shift``
+mode at SS. The cause is not found yet: the report and the sign-off time
+the same netlist and SPEF, so the difference lies in the constraints or
+the path search of the report in ``shift``. This miss stays in, and a
+release of a fixed commit, rebuilt from a clean checkout, is the next step.
 
 Figures
 -------

@@ -53,7 +53,9 @@ checkout and ended `SIGNOFF PASS` for all four configurations, with the
 figures below (top setup at SS +115.3 ps at 900 MHz and +4.3 ps at 1.0 GHz,
 placed top cells 30,852), and passed `make checks`, the hand-off and both
 read-backs, but two of the project's reports failed (`make report-paths`
-and `make report-cells`, fixed in the next commit), so the run ended
+and `make report-cells`; the next commit fixes the cause of both, and the
+path report then failed further on, its slice `shift` hold at FF being
++13.2 ps against the sign-off's +10.9 ps, a cause not yet found), so the run ended
 `RELEASE FAIL` and no commit is tagged `release-1.1`. A release run of the
 fixed commit is the next step.
 
