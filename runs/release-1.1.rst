@@ -125,3 +125,9 @@ Not run or not checked
   1,458 top windows).
 * Wall time of the whole run was about 3 h 20 min; peak memory was not
   recorded.
+
+CI
+--
+
+Run ci-13: ``.ci/run`` in a clean clone of commit d5ce3ff, with an empty
+home folder and nothing else running, passed in 487 s.

@@ -68,3 +68,4 @@ ci-11,2026-12-22,082900f,both,CI from a clean clone (three make jobs),,,,,,,,run
 ci-12,2026-12-22,9335733,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 release-1.1,2026-12-22,9ef7678,morlaix_slice,make release: SIGNOFF PASS at 900 MHz and 1.0 GHz (release fail: two reports),15.4,0,10.9,0,0,10916,29733,runs/release-1.1.rst
 release-1.1,2026-12-22,9ef7678,morlaix,make release: SIGNOFF PASS at 900 MHz (+115.3) and 1.0 GHz (+4.3) (release fail: two reports),4.3,0,10.1,0,0,142841,30852,runs/release-1.1.rst
+ci-13,2026-12-22,d5ce3ff,both,CI from a clean clone with an empty home (pass in 487 s),,,,,,,,runs/release-1.1.rst
