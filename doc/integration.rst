@@ -202,14 +202,39 @@ It leaves the following open, and you should plan for each at chip level.
 Release 1.1
 -----------
 
-Release 1.1 is not made yet. Its layouts are closed at both grades, and the
-README lists what their sign-off runs have shown and what is open, among
-it flat hold at FF at the slices' L2 inputs. Until ``make release`` names a
-release 1.1 run, a hand-off of the current layouts says ``run unnamed`` in
-its manifest and labels. The keep-out, DRC sampling, SRAM estimates and
-surviving mutants of release 1.0 above hold for release 1.1 as well, with
-DRC draws of its own layouts: each sign-off run's, and the slice's draws
-with seeds 2, 3 and 4 (run drc-seeds-6).
+Release 1.1 is the hand-off of run release-1.1, which ``make release``
+rebuilt from a clean checkout of commit 918a497 (tag ``release-1.1``). It
+adds the 1.0 GHz grade (see *Speed grades*) on new layouts of both levels,
+signed off by all four configurations, and the README gives its figures.
+The figures in these notes that name a run of release 1.0 describe the
+older layouts. What release 1.0 leaves open holds for release 1.1 as well,
+with the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - what it means for you
+   * - DRC on sampled windows
+     - Each sign-off run of release-1.1 drew 36 of the slice's 120 windows
+       and 292 of the top's 1,458 with the default seed. Further draws on
+       the same layouts (run drc-seeds-7) checked samples of the same size:
+       the slice's with seeds 2 and 3. Every window checked was free of
+       markers beyond those that the kit's stock blocks show. Take only each
+       draw's own sample as checked, and run your chip DRC over the whole
+       block.
+   * - flat hold at FF
+     - Flat timing across the hierarchy passes hold at FF with 0.000 ns at
+       the report's resolution of 1 ps, at both grades. The top keeps extra
+       hold delay at every slice input for it, but nothing is left over, so
+       time the block flat (both netlists and both SPEF files) in your chip
+       hold analysis rather than from the block's timing model alone.
+   * - grades
+     - The layout flow closes at 1.0 GHz. At 900 MHz every path but the
+       slice's own boundary ports has more setup slack than at 1.0 GHz,
+       because the inside share of the slice-top boundary is fixed in
+       picoseconds.
 
 Floorplan at chip level
 -----------------------

@@ -66,6 +66,9 @@ flat-2,2026-12-22,f268b44,morlaix,"timing sign-off at 1.0 GHz (pass), power/ir/l
 flat-3,2026-12-22,9010ddd,both,"timing sign-off of the top at 1.0 GHz, flat timing at both grades (pass)",5,0,0.1,,,,,runs/grades-1.rst
 ci-11,2026-12-22,082900f,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
 ci-12,2026-12-22,9335733,both,CI from a clean clone (three make jobs),,,,,,,,runs/mutants-1.rst
-release-1.1,2026-12-22,9ef7678,morlaix_slice,make release: SIGNOFF PASS at 900 MHz and 1.0 GHz (release fail: two reports),15.4,0,10.9,0,0,10916,29733,runs/release-1.1.rst
-release-1.1,2026-12-22,9ef7678,morlaix,make release: SIGNOFF PASS at 900 MHz (+115.3) and 1.0 GHz (+4.3) (release fail: two reports),4.3,0,10.1,0,0,142841,30852,runs/release-1.1.rst
+release-1.1-attempt-1,2026-12-22,9ef7678,morlaix_slice,make release: SIGNOFF PASS at 900 MHz and 1.0 GHz (release fail: two reports),15.4,0,10.9,0,0,10916,29733,runs/release-1.1.rst
+release-1.1-attempt-1,2026-12-22,9ef7678,morlaix,make release: SIGNOFF PASS at 900 MHz (+115.3) and 1.0 GHz (+4.3) (release fail: two reports),4.3,0,10.1,0,0,142841,30852,runs/release-1.1.rst
 ci-13,2026-12-22,d5ce3ff,both,CI from a clean clone with an empty home (pass in 487 s),,,,,,,,runs/release-1.1.rst
+release-1.1,2026-12-22,918a497,morlaix_slice,make release: SIGNOFF PASS at 900 MHz and 1.0 GHz (release pass),15.4,0,10.9,0,0,10916,29733,runs/release-1.1.rst
+release-1.1,2026-12-22,918a497,morlaix,make release: SIGNOFF PASS at 900 MHz (+115.3) and 1.0 GHz (+4.3) (release pass),4.3,0,10.1,0,0,142841,30852,runs/release-1.1.rst
+drc-seeds-7,2026-12-22,918a497,morlaix_slice,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.1.rst

@@ -11,7 +11,7 @@ on a switched supply, VDD_SW, and the top (`morlaix`) on VDD.
 
 ![Top level after routing](doc/images/morlaix.png)
 
-The top level after routing (run grades-2, commit 3362a75): seven slices in the north
+The top level after routing (run release-1.1, commit 918a497): seven slices in the north
 row, slice 7 under the north-east keep-out, and the top's logic in the south
 band. The slice after routing is in `doc/images/morlaix_slice.png`. Both
 pictures are made by `flow/picture.tcl` (make targets `slice-final-picture`
@@ -19,72 +19,52 @@ and `top-final-picture`).
 
 ## Status
 
+Release 1.1 is commit 918a497 (tag `release-1.1`). Run release-1.1
+(`runs/release-1.1.rst`) rebuilt both levels from a clean checkout of that
+commit, with an empty build folder and nothing else running, and signed
+off one layout of each level at both speed grades:
+
+    SIGNOFF PASS morlaix_slice: 29 passed
+    SIGNOFF PASS morlaix_slice-1ghz: 29 passed
+    SIGNOFF PASS morlaix: 30 passed
+    SIGNOFF PASS morlaix-1ghz: 30 passed
+    RELEASE PASS release-1.1
+
+Each configuration ran with its release bars (`--release`), and `make
+checks` at both grades, the hand-off, both read-back checks and both reports
+passed in the same run. The figures below are from run release-1.1 (commit
+918a497) where the table names no other run.
+
 Release 1.0 is commit 9ace648 (tag `release-1.0`), signed off at 900 MHz by
 run release-1.0 (`runs/release-1.0.rst`). It stays buildable from its tag.
 
-Release 1.1 adds a 1.0 GHz speed grade of the same layout (*Plan*, section
-*Speed grades*): one layout of each level, signed off by `morlaix_slice` and
-`morlaix` at 900 MHz and by `morlaix_slice-1ghz` and `morlaix-1ghz` at
-1.0 GHz. The layout flow now closes both levels at 1.0 GHz, and commit
-3362a75 builds the layouts below. Their sign-off runs (runs grades-1 and
-grades-2, `runs/grades-1.rst`) ended:
-
-    SIGNOFF PASS morlaix_slice: 28 passed
-    SIGNOFF PASS morlaix_slice-1ghz: 28 passed
-    SIGNOFF PASS morlaix-1ghz: 29 passed (see the note below)
-    SIGNOFF PARTIAL morlaix: 17 of 17 checks that ran passed
-
-The slice's runs are of commit 92c8026, whose slice layout is the same, file
-for file, as those of 3362a75 and 9010ddd. The top's 900 MHz run left out the checks that do
-not depend on the grade, which the 1.0 GHz run made on the same files. The
-top's 1.0 GHz run did not run alone on its files: the top was rebuilt in the
-same build folder while it ran, so it is not counted as that layout's
-sign-off (the record says which checks that can touch). Commit 9010ddd
-adds hold buffers at the slices' inputs in the top (runs flat-2 and
-flat-3), because flat timing across the hierarchy missed hold at FF by
-3 ps on the layouts of 3362a75. That top has had a timing sign-off at
-1.0 GHz and flat timing at both grades (run flat-3), and the top of the step
-before it power and drop at 900 MHz and the read-back checks (run flat-2),
-but not yet the rest of sign-off.
-
-**Release 1.1 is not made yet.** `make release` of commit 9ef7678 (run
-release-1.1, `runs/release-1.1.rst`) rebuilt both levels from a clean
-checkout and ended `SIGNOFF PASS` for all four configurations, with the
-figures below (top setup at SS +115.3 ps at 900 MHz and +4.3 ps at 1.0 GHz,
-placed top cells 30,852), and passed `make checks`, the hand-off and both
-read-backs, but two of the project's reports failed (`make report-paths`
-and `make report-cells`; the next commit fixes the cause of both, and the
-path report then failed further on, its slice `shift` hold at FF being
-+13.2 ps against the sign-off's +10.9 ps, a cause not yet found), so the run ended
-`RELEASE FAIL` and no commit is tagged `release-1.1`. A release run of the
-fixed commit is the next step.
-
-| target | limit | 900 MHz | 1.0 GHz | met | run (commit) |
-|---|---|---|---|---|---|
-| clk_mp setup at SS, every mode, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +15.4 ps; top +115.3 ps | slice +15.4 ps; top +4.3 ps | yes | grades-1 (92c8026), grades-2 (3362a75) |
-| hold at FF, every mode, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top +10.1 ps | slice +10.9 ps; top +10.1 ps | yes | grades-1, grades-2 |
-| flat timing across the hierarchy, SS setup / FF hold | slack >= 0 | setup +116 ps; hold +0.1 ps | setup +5 ps; hold +0.1 ps | yes, by 0.1 ps | flat-3 (9010ddd) |
-| static IR drop at 1.25 x peak power | slice 0.8%, top 1.6% per rail | slice 0.27%; top VDD_SW 0.92%, VSS 0.82%, VDD 0.48% (run flat-2) | slice 0.30%; top VDD_SW 0.98%, VSS 0.88%, VDD 0.53% | yes (SRAM power an estimate) | grades-1, grades-2 |
-| power at the workload | no limit (estimate) | slice 49.0 mW; whole block 398.7 mW (run flat-2) | slice 52.6 mW; whole block 428.5 mW | not a target | grades-1, grades-2 |
+| target | limit | 900 MHz | 1.0 GHz | met |
+|---|---|---|---|---|
+| clk_mp setup at SS, every mode, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +15.4 ps; top +115.3 ps | slice +15.4 ps; top +4.3 ps | yes |
+| hold at FF, every mode, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top +10.1 ps | slice +10.9 ps; top +10.1 ps | yes |
+| flat timing across the hierarchy, SS setup / FF hold, worst mode | slack >= 0 | setup +0.116 ns; hold 0.000 ns | setup +0.005 ns; hold 0.000 ns | yes, hold with no margin at the report's 1 ps resolution |
+| static IR drop at 1.25 x peak power | slice 0.8%, top 1.6% per rail | slice 0.27%; top VDD_SW 0.92%, VSS 0.82%, VDD 0.48% | slice 0.30%; top VDD_SW 0.98%, VSS 0.88%, VDD 0.53% | yes (SRAM power an estimate) |
+| power at the workload | no limit (estimate) | slice 49.0 mW; whole block 398.7 mW | slice 52.6 mW; whole block 428.5 mW | not a target |
+| run (commit) | | release-1.1 (918a497) | release-1.1 (918a497) | |
 
 | target | limit | measured, both grades | met | run (commit) |
 |---|---|---|---|---|
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | grades-1, grades-2 |
-| throughput, workload run | at least 90% | 96.4% (a bench figure in cycles, the same at both grades) | yes | grades-1 |
-| die area | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,915.8 um2 (55.08 x 198.18 um); top 142,840.8 um2 (534.38 x 267.30 um, less the 50 x 50 um keep-out) | yes | grades-1, grades-2 |
-| slice cells | planned 24,000; ceiling 48,000 | 26,445 synthesized, 29,733 placed (`OPEN_ROWS` = 3) | under the ceiling, 10% over the plan | grades-1 |
-| top cells of its own | planned 14,000; ceiling 28,000 | 22,210 synthesized, 30,338 placed | under the ceiling (*Plan*, section *Size as built*) | grades-2 |
-| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 52.6% at the scan swap by the floorplan check (53.1% with taps), 55.9% final | yes, at the floorplan | grades-1 |
-| SLVT share per level | at most 28% | slice 5.8%, top 26.0% | yes | checks-grades-1 |
-| channels between slices | at most 12 um | 11.88 um | yes | checks-grades-1 |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside; the top's GDS empty below M8 there (`make check-gds`) | yes | checks-grades-1 |
-| clock skew and clock-pin slew | port skew 5% of the period (55.6 or 50 ps), slew 60 ps at TT | slice port skew 9.4 ps, slew 38.6 ps; top port skew 18.7 ps, slew 51.9 ps | yes | grades-1, grades-2 |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew; the rest of each die is unchecked | grades-1, grades-2 |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass | yes | checks-grades-1 |
-| BIST from the register port on the final netlists | no fail | pass, and the faulty memory is caught | yes | checks-grades-1 |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | checks-grades-1 |
-| scan shift through every chain | every chain | 35 of 35 | yes | checks-grades-1 |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | grades-1, grades-2 |
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | release-1.1 (918a497) |
+| throughput, workload run | at least 90% | 96.4% (a bench figure in cycles, the same at both grades) | yes | release-1.1 |
+| die area | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,915.8 um2 (55.08 x 198.18 um); top 142,840.8 um2 (534.38 x 267.30 um, less the 50 x 50 um keep-out) | yes | release-1.1 |
+| slice cells | planned 24,000; ceiling 48,000 | 26,445 synthesized, 29,733 placed (`OPEN_ROWS` = 3) | under the ceiling, 10% over the plan | release-1.1 |
+| top cells of its own | planned 14,000; ceiling 28,000 | 22,210 synthesized, 30,852 placed | under the ceiling (*Plan*, section *Size as built*) | release-1.1 |
+| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 52.6% at the scan swap by the floorplan check (53.1% with taps); 55.9% final | yes, at the floorplan | grades-1 (92c8026) for the floorplan figure; release-1.1 final |
+| SLVT share per level | at most 28% | slice 5.8% (1,699 of 29,476), top 25.6% (7,887 of 30,848) | yes | release-1.1 |
+| channels between slices | at most 12 um | 11.88 um | yes | release-1.1 |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside; the top's GDS empty on all 39 layers below M8 there (`make check-gds`) | yes | release-1.1 |
+| clock skew and clock-pin slew | port skew 5% of the period (55.6 or 50 ps), slew 60 ps at TT | slice port skew 9.4 ps, slew 38.6 ps; top port skew 18.7 ps, slew 51.9 ps | yes | release-1.1 |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew; the rest of each die is unchecked | release-1.1, drc-seeds-7 |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass (796 cycles) | yes | release-1.1 |
+| BIST from the register port on the final netlists | no fail | pass, and the faulty memory is caught | yes | release-1.1 |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | release-1.1 |
+| scan shift through every chain | every chain | 35 of 35 | yes | release-1.1 |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | release-1.1 |
 
 The RTL is frozen at commit be78d50 (see *Plan*, section *RTL freeze*, which
 lists the two later changes and their reasons), and the 1.0 GHz grade
@@ -94,29 +74,28 @@ release 1.0 on.
 Closed: the specification and its review, the protocol models (run
 model-2), the RTL of both levels, the testbench (all twelve runs pass;
 coverage and both mutant draws pass), the constraints of every mode at both
-grades, both layouts closed at 1.0 GHz, and release 1.0. `signoff/pending` is
-empty, because no check fails on the last layouts that each ran on.
+grades, both layouts closed at 1.0 GHz, release 1.0 and release 1.1.
+`signoff/pending` is empty, because no check fails on the release 1.1
+layouts.
 
 Open, each with its reason:
 
-- Flat hold across the hierarchy passes by only 0.1 ps at FF (run flat-3).
-  Flat timing refers the block's inputs to its mean clock arrival, 243 ps at
-  FF, while the slices' port registers are clocked near 300 ps, so the top
-  keeps 30 ps of hold at every slice input, where setup has over 100 ps to
-  spare.
-- Release 1.1: run release-1.1 failed on two reports only; `make release`
-  of the fixed commit and the tag are still to do. The layouts of release
-  1.1 have only the DRC draw of each sign-off run (36 of the slice's 120
-  windows, 292 of the top's 1,458); the slice's seeds 2, 3 and 4 (run
-  drc-seeds-6) were drawn on the slice of commit 92c8026.
+- Flat hold across the hierarchy at FF reads 0.000 ns at the report's
+  resolution of 1 ps in every mode at both grades (run release-1.1), a pass
+  with no margin to speak of. Flat timing refers the block's inputs to its
+  mean clock arrival, 243 ps at FF, while the slices' port registers are
+  clocked near 300 ps, so the top keeps extra hold delay at every slice
+  input, where setup has over 100 ps to spare.
 - Two mutants of the top survive the bench: the clamp enable of slice 4
   stuck open, because the RTL slice drives its reset values while it is off
   and the bench may not force values inside the design, and the test pin of
   slice 4's descriptor clock gate stuck at 1, which changes no output by
   reasoning but is not proved (see *Testbench failures*).
 - DRC is judged on sampled windows of 10 um: 36 of the slice's 120 windows
-  and 292 of the top's 1,458 in each draw. The draws overlap by an amount
-  that no report gives, so part of each die was never checked.
+  and 292 of the top's 1,458 in each draw. The release 1.1 layouts have
+  the draw of each sign-off run and the further draws of run drc-seeds-7
+  (`runs/release-1.1.rst`). The draws overlap by an amount that no report
+  gives, so part of each die was never checked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The latency bound of *Interface* is checked only for the traffic that the
