@@ -332,3 +332,7 @@ CI
 
 Run ci-13: ``.ci/run`` in a clean clone of commit d5ce3ff, with an empty
 home folder and nothing else running, passed in 487 s.
+
+Run ci-14: ``.ci/run`` in a clean clone of commit 918a497, the release
+commit, with an empty home folder, passed in 563 s. The top's two DRC draws
+of run drc-seeds-7 ran beside it on 12 threads.
