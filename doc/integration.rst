@@ -219,8 +219,8 @@ with the changes below.
    * - DRC on sampled windows
      - Each sign-off run of release-1.1 drew 36 of the slice's 120 windows
        and 292 of the top's 1,458 with the default seed. Further draws on
-       the same layouts (run drc-seeds-7) checked samples of the same size:
-       the slice's with seeds 2 and 3. Every window checked was free of
+       the same layouts (run drc-seeds-7) checked samples of the same size,
+       the slice's and the top's each with seeds 2 and 3. Every window checked was free of
        markers beyond those that the kit's stock blocks show. Take only each
        draw's own sample as checked, and run your chip DRC over the whole
        block.

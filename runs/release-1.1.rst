@@ -272,9 +272,20 @@ MD5), and the top's on this run's build after it ended, each with
      - pass
      - 974,237 in 19 rules
      -
+   * - top
+     - seed 2
+     - 292 of 1,458
+     - pass
+     - 940,487 in 17 rules
+     - 4,610
+   * - top
+     - seed 3
+     - 292 of 1,458
+     - pass
+     - 984,968 in 19 rules
+     - 4,770
 
-The top's draws with seeds 2 and 3 were started on this run's build when
-it ended, and are not in this record yet.
+The top's two draws ran side by side with 6 threads each.
 
 The slice's seeds 2 and 3 had also been drawn in run drc-seeds-6 on the
 slice of commit 92c8026, with the same marker counts, so these two draws
@@ -336,3 +347,6 @@ home folder and nothing else running, passed in 487 s.
 Run ci-14: ``.ci/run`` in a clean clone of commit 918a497, the release
 commit, with an empty home folder, passed in 563 s. The top's two DRC draws
 of run drc-seeds-7 ran beside it on 12 threads.
+
+Run ci-15: the same in a clean clone of commit 602f0ac, which adds records
+only, passed in 1,081 s, also beside the two top draws.

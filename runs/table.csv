@@ -73,3 +73,5 @@ release-1.1,2026-12-22,918a497,morlaix_slice,make release: SIGNOFF PASS at 900 M
 release-1.1,2026-12-22,918a497,morlaix,make release: SIGNOFF PASS at 900 MHz (+115.3) and 1.0 GHz (+4.3) (release pass),4.3,0,10.1,0,0,142841,30852,runs/release-1.1.rst
 drc-seeds-7,2026-12-22,918a497,morlaix_slice,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.1.rst
 ci-14,2026-12-22,918a497,both,CI from a clean clone with an empty home (pass in 563 s beside two DRC draws),,,,,,,,runs/release-1.1.rst
+drc-seeds-7,2026-12-22,918a497,morlaix,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.1.rst
+ci-15,2026-12-22,602f0ac,both,CI from a clean clone with an empty home (pass in 1081 s beside two DRC draws),,,,,,,,runs/release-1.1.rst
