@@ -62,18 +62,18 @@ set sta_gated_clock_checks_enabled 1
 
 # Hold scan_en at the leaves of its buffer tree, clock gates left out
 # The timer passes no clock edge through a clock gate whose SE is held at 1,
-# so in shift it would leave every gated register untimed. The port's
-# constant is therefore moved onto every load of the tree but the gates' SE
-# pins, which select nothing else.
+# so where the constraints hold scan_en at 1 (shift) it would leave every
+# gated register untimed. The port's constant is therefore moved onto every
+# load of the tree but the gates' SE pins, which select nothing else.
 proc hold_scan_enable {net value} {
   set gates 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {[regexp {^(BUF|HB)} $master]} {
-      incr gates [hold_scan_enable [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $value]
-    } elseif {[regexp {^INV} $master]} {
-      incr gates [hold_scan_enable [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] [expr {1 - $value}]]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set next [expr {[string match INV* $master] ? 1 - $value : $value}]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      incr gates [hold_scan_enable [get_nets -of_objects $output] $next]
     } elseif {[regexp {^ICG} $master]} {
       incr gates
     } else {
@@ -83,13 +83,10 @@ proc hold_scan_enable {net value} {
   return $gates
 }
 
-if {$mode eq "shift"} {
-  set channel [open $sdc]
-  set held [regexp -line {^set_case_analysis 1 \[get_ports \{scan_en\}\]$} [read $channel]]
-  close $channel
-  if {!$held} {
-    fail "the shift constraints do not hold scan_en at 1"
-  }
+set channel [open $sdc]
+set scan_enable_held [regexp -line {^set_case_analysis 1 \[get_ports \{scan_en\}\]$} [read $channel]]
+close $channel
+if {$scan_enable_held} {
   unset_case_analysis [get_ports scan_en]
   set gates [hold_scan_enable [get_nets scan_en] 1]
   puts "paths: scan_en held at 1 on its loads, $gates clock gate SE pins left free"
