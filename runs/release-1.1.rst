@@ -59,9 +59,10 @@ The sign-off's worst path in that mode ends at
 whose SE is held at 1, so the report left all registers behind the slice's
 20 clock gates untimed and found its worst path elsewhere. Commit 918a497
 moves the constant, in the report only, from the ``scan_en`` port onto every
-load of its buffer tree but the clock gates' SE pins. The layout and the
-constraints are unchanged, and this run's routed DEFs and netlists are the
-same files as those of the first attempt's rebuild.
+load of its buffer tree but the clock gates' SE pins. Between 9ef7678 and
+918a497 only the two report scripts and documents changed, and every
+sign-off figure of this run equals the first attempt's. The first attempt's
+build was not kept, so its files were not compared with this run's.
 
 .. list-table:: Slice, ``shift`` mode, worst hold slack at FF (ps)
    :header-rows: 1
@@ -76,7 +77,9 @@ same files as those of the first attempt's rebuild.
      - +10.9
      - +10.9
 
-The fix was tried on a build of 918a497 made outside this run (the same
+A later commit (after the release) moves the constant wherever the
+effective SDC holds ``scan_en`` at 1 rather than by the mode's name, with the
+same slacks on this layout. The fix was tried on a build of 918a497 made outside this run (the same
 DEFs and netlists, file for file) against the timing of ``morlaix_slice``,
 ``morlaix_slice-1ghz`` and ``morlaix`` in every mode, before this run was
 started.

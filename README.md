@@ -83,7 +83,7 @@ Open, each with its reason:
 - Flat hold across the hierarchy at FF reads 0.000 ns at the report's
   resolution of 1 ps in every mode at both grades (run release-1.1), a pass
   with no margin to speak of. Flat timing refers the block's inputs to its
-  mean clock arrival, 243 ps at FF, while the slices' port registers are
+  mean clock arrival, 243 ps at FF (run flat-3), while the slices' port registers are
   clocked near 300 ps, so the top keeps extra hold delay at every slice
   input, where setup has over 100 ps to spare.
 - Two mutants of the top survive the bench: the clamp enable of slice 4
