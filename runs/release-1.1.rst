@@ -353,3 +353,6 @@ of run drc-seeds-7 ran beside it on 12 threads.
 
 Run ci-15: the same in a clean clone of commit 602f0ac, which adds records
 only, passed in 1,081 s, also beside the two top draws.
+
+Run ci-16: the same in a clean clone of commit 8dc0de0, with nothing else
+running, passed in 471 s.

@@ -75,3 +75,4 @@ drc-seeds-7,2026-12-22,918a497,morlaix_slice,"DRC only (draws 2 and 3 of windows
 ci-14,2026-12-22,918a497,both,CI from a clean clone with an empty home (pass in 563 s beside two DRC draws),,,,,,,,runs/release-1.1.rst
 drc-seeds-7,2026-12-22,918a497,morlaix,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.1.rst
 ci-15,2026-12-22,602f0ac,both,CI from a clean clone with an empty home (pass in 1081 s beside two DRC draws),,,,,,,,runs/release-1.1.rst
+ci-16,2026-12-22,8dc0de0,both,CI from a clean clone with an empty home (pass in 471 s),,,,,,,,runs/release-1.1.rst
