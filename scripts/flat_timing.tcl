@@ -51,6 +51,13 @@ set hold [sta::worst_slack_cmd min]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(FLAT_REPORT)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(FLAT_REPORT)
 set period [[sta::find_clock clk_mp] period]
-puts [format "FIGURE flat %s %s grade %s clk_mp_ns %.3f setup_ns %.3f hold_ns %.3f parasitics %s" $corner $mode \
-  $grade [expr {$period / 1e-9}] [expr {$setup / 1e-9}] [expr {$hold / 1e-9}] [expr {$parasitics ? "yes" : "no"}]]
+
+# Judge the slacks as the timer gives them
+# A rounded print hides the sign of a miss under half its last digit, so
+# the verdict comes from the unrounded values and the print keeps 0.1 ps.
+set setup_met [expr {$setup >= 0.0 ? "yes" : "no"}]
+set hold_met [expr {$hold >= 0.0 ? "yes" : "no"}]
+puts [format "FIGURE flat %s %s grade %s clk_mp_ns %.3f setup_ns %.4f hold_ns %.4f setup_met %s hold_met %s parasitics %s" \
+  $corner $mode $grade [expr {$period / 1e-9}] [expr {$setup / 1e-9}] [expr {$hold / 1e-9}] $setup_met $hold_met \
+  [expr {$parasitics ? "yes" : "no"}]]
 exit 0
