@@ -377,7 +377,8 @@ this sequence.
        clamps during the final 4, and then lets them out of reset
    * - 5
      -
-     - drops ``pwr_off_ack``. The L2 ports open after that.
+     - drops ``pwr_off_ack`` 2 or 3 ``clk_reg`` cycles after the slices
+       leave reset, so the L2 ports open before it falls.
 
 Never drop VDD_SW before ``pwr_off_ack`` is high. The clamps close only
 through this sequence, so a slice that loses its supply with the clamps open

@@ -164,13 +164,15 @@ every cycle. Ready is low:
   whose bank has all open rows taken by groups that are still collecting
   waits in a two-entry skid buffer, and ready stays low while that buffer
   holds anything or while fewer free descriptor slots remain than requests
-  in flight.
+  in flight. The skid buffer is first in, first out: a request taken behind
+  one that waits there also waits, whatever its bank.
 
 Channel ports
 -------------
 
-Each channel carries *batches*. A batch is a run of 1 to ``BATCH.max``
-requests that share one key, sent on consecutive cycles with ``ch_valid[c]``
+Each channel carries *batches*. A batch is a run of 1 to 16 requests, at
+most ``BATCH.max`` of them unless ``BATCH.max`` was lowered while its group
+collected, that share one key, sent on consecutive cycles with ``ch_valid[c]``
 high throughout. The next batch on the same channel may start in the next
 cycle. Within a batch the requests keep the order in which their port
 accepted them. Bits ``[64c+63:64c]`` of ``ch_desc`` are 0 in every cycle in
@@ -198,10 +200,13 @@ collecting group of its key, or opens a new group. A group is *released*, and
 takes no further requests, when the first of these is true:
 
 * it holds ``BATCH.max`` requests,
-* its age, counted in cycles from the arrival of its first request, reaches
-  ``AGE.stream`` if the slice's stream detector saw the group's first
-  request continue a sequential stream (its line address one above a recent
-  request of that port), or ``AGE.random`` otherwise,
+* its age, counted in cycles from the cycle in which its first request was
+  taken, or left the skid buffer if it waited there, reaches ``AGE.stream``
+  if the slice's stream detector saw the group's first request continue a
+  sequential stream (its line address one above that of a recent request of
+  that port, with no request to its own line since then), or ``AGE.random``
+  otherwise. A request of the row taken up to the limit cycles after the
+  group's first request still joins it,
 * the slice is draining (``CTRL.drain``, a hash-mask change, power-down),
 * a request arrives for a bank whose three open rows are all taken by
   collecting groups; the oldest collecting group of that bank is then
@@ -211,6 +216,9 @@ A later request to the row of a released group opens a new group, so one row
 can have several groups. A released group is offered to the top and sent as
 one batch. A group is offered only once every older group of its row has been
 granted, so the groups of one row leave in the order in which they opened.
+The next group of a row follows 5 cycles after the older one's grant at the
+earliest, so one row sends at most ``BATCH.max`` requests in 5 cycles, and
+below one request a cycle when ``BATCH.max`` is under 5.
 Groups of different rows, in one bank or in several, can be offered and wait
 in the top at the same time, in any order. A released group keeps its place in the slice until it is granted, so
 a bank never holds more than three groups, whatever their state. A request
@@ -300,14 +308,17 @@ cycle: a request that is still high in the cycle after ``reg_ack`` is a new
 access. A read is answered in the third cycle of the request. A write to a
 configuration register is answered once the ``clk_mp`` side has taken the new
 configuration, about 7 ``clk_reg`` cycles; while ``rst_mp_n`` is asserted it
-waits until the ``clk_mp`` side has left reset. ``reg_ack`` stays low while
+waits until the ``clk_mp`` side has left reset. Reads are answered while
+``rst_mp_n`` is asserted; only a configuration write waits for the
+``clk_mp`` side. ``reg_ack`` stays low while
 ``rst_reg_n`` is asserted and while the register block reloads its copy after
 its own reset.
 
 A write to an unlisted or read-only register is acknowledged and has no
 effect. A read of an unlisted register returns 0. Fields marked *refused*
 ignore a write whose value is out of range: the register keeps its old
-value, and the access is acknowledged as usual.
+value, and the access is acknowledged as usual. Bits that the table does
+not list read 0, and writes to them have no effect.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -389,7 +400,10 @@ Every write to a configuration register sends the whole configuration to the
        slice is empty
    * - ``AGE``, ``BATCH``
      - within 8 cycles after ``reg_ack``, for groups open or opened from then
-       on; a group already past a new, lower limit is released at once
+       on; a group already past a new, lower limit is released at once. A
+       group past a new, lower ``BATCH.max`` is released with all its
+       requests, so a batch released by the change can be longer than the
+       new ``BATCH.max``.
    * - ``CREDIT``
      - at the next ``clk_mp`` reset only
    * - hash masks
@@ -405,7 +419,10 @@ Every write to a configuration register sends the whole configuration to the
        slice, which takes 1,284 ``clk_mp`` cycles from its start.
        ``STATUS.bist_done`` rises when BIST ends, with ``bist_fail``, and both
        clear when ``bist_start`` is cleared. BIST overwrites every stored
-       request, and L2 ports stay closed while it runs.
+       request, and L2 ports stay closed while it runs. A ``bist_start``
+       still set when the slices leave reset starts BIST again once they
+       are idle. Clearing ``bist_start`` while BIST runs lets it run to its
+       end without a result, and the L2 ports stay closed until then.
 
 Power states
 ------------
@@ -431,14 +448,17 @@ on VDD. The block answers the register port in every power state.
        board may now remove VDD_SW. ``l2_ready`` and ``ch_valid`` stay 0.
    * - power-up
      - entered when ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0. Slice reset
-       is held for 16 cycles, the clamps open 4 cycles before its end, and
-       ``pwr_off_ack`` falls once reset ends. L2 ports open after that.
+       is held for 16 cycles, and the clamps open 4 cycles before its end.
+       ``pwr_off_ack`` follows the power state 2 or 3 ``clk_reg`` cycles
+       later, so the L2 ports open before it falls.
 
 The block acts on a change of ``pwr_off_req`` or ``pwr_sw_good`` only once
 the new value has been stable for 4 ``clk_mp`` cycles.
 
-Every request that was accepted before ``pwr_off_req`` rose is sent before
-``pwr_off_ack`` rises. ``pwr_off_req`` must stay high until ``pwr_off_ack``
+Every accepted request is sent before ``pwr_off_ack`` rises. A
+``pwr_off_req`` that rises during the 16-cycle reset hold of power-up is
+acted on when the hold ends, so the L2 ports can open for a few cycles
+first. ``pwr_off_req`` must stay high until ``pwr_off_ack``
 has risen, and the board must not remove VDD_SW before that. ``pwr_sw_good``
 must stay 1 while the slices are on. After a ``clk_mp`` reset the block starts in power-up, and waits
 for ``pwr_sw_good`` = 1 and ``pwr_off_req`` = 0, with ``pwr_off_ack`` = 1
@@ -478,7 +498,9 @@ domain, and the shortest pulse that the block takes is 0.5 ns on
        ``reg_req``. Nothing is sent to the ``clk_mp`` side by the reset.
        ``pwr_off_ack`` reads 0 while ``rst_reg_n`` is asserted.
    * - both
-     - Every register takes its reset value.
+     - Every register takes its reset value. A ``rst_mp_n`` asserted before
+       the load-back after ``rst_reg_n`` has copied the configuration acts
+       as both resets.
 
 An access in the first cycle after a reset ends is allowed on every port: the
 port either takes it or shows not-ready.
@@ -538,7 +560,7 @@ output comes from a register and every input goes straight into one, except
      - group number of the grant
    * - ``bat_refuse``
      - in
-     - the offer of two cycles earlier was refused
+     - the offer of the previous cycle was refused
    * - ``dsc_valid``, ``dsc_data[63:0]``
      - out
      - request of the batch being sent
@@ -607,5 +629,6 @@ offer goes to another of its groups, if it has one ready.
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.
-It is 0 while BIST runs. It is a register output and falls in the cycle after
-a request is taken.
+It falls 5 cycles after ``bist_start`` rises and stays 0 while BIST runs,
+and ``bist_done`` rises 1,287 cycles after ``bist_start``. It is a register output and falls
+in the cycle after a request is taken.

@@ -260,7 +260,7 @@ Stream detector
 
 The stream detector has 16 entries, each holding the next line address that
 a sequential stream of the port is expected to use. A request that matches
-an entry belongs to a stream, and the entry moves on by one line. A request
+an entry belongs to a stream, and every entry that matches moves on by one line. A request
 that matches nothing replaces the least recently used entry. A group takes
 its stream flag, and with it its age limit, from its first request.
 

@@ -43,7 +43,7 @@ run release-1.0 (`runs/release-1.0.rst`). It stays buildable from its tag.
 | clk_mp setup at SS, every mode, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +15.4 ps; top +115.3 ps | slice +15.4 ps; top +4.3 ps | yes |
 | hold at FF, every mode, 8 ps uncertainty | slack >= 0 | slice +10.9 ps; top +10.1 ps | slice +10.9 ps; top +10.1 ps | yes |
 | flat timing across the hierarchy, SS setup / FF hold, worst mode | slack >= 0 | setup +0.116 ns; hold 0.000 ns | setup +0.005 ns; hold 0.000 ns | yes, hold with no margin at the report's 1 ps resolution |
-| static IR drop at 1.25 x peak power | slice 0.8%, top 1.6% per rail | slice 0.27%; top VDD_SW 0.92%, VSS 0.82%, VDD 0.48% | slice 0.30%; top VDD_SW 0.98%, VSS 0.88%, VDD 0.53% | yes (SRAM power an estimate) |
+| static IR drop at peak power | slice 0.8%, top 1.6% per rail (3% at 1.25 times peak) | slice 0.27%; top VDD_SW 0.92%, VSS 0.82%, VDD 0.48% | slice 0.30%; top VDD_SW 0.98%, VSS 0.88%, VDD 0.53% | yes (SRAM power an estimate) |
 | power at the workload | no limit (estimate) | slice 49.0 mW; whole block 398.7 mW | slice 52.6 mW; whole block 428.5 mW | not a target |
 | run (commit) | | release-1.1 (918a497) | release-1.1 (918a497) | |
 
