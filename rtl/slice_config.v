@@ -30,8 +30,8 @@ module slice_config (
       age_stream <= 10'd0;
       age_random <= 10'd0;
       batch_max <= 5'd0;
-      drain <= 1'b0;
-      bist_request <= 1'b0;
+      drain <= 1'b1;
+      bist_request <= 1'b1;
     end else begin
       age_stream <= cfg_age_stream;
       age_random <= cfg_age_random;
