@@ -146,7 +146,7 @@ module top_config (
     if (!rst_n) begin
       cfg_drain <= 1'b1;
     end else begin
-      cfg_drain <= target[0] | (mask_state != MASK_IDLE) | power_drain | ~configured;
+      cfg_drain <= target[0] | pending | (mask_state != MASK_IDLE) | power_drain | ~configured;
     end
   end
 
