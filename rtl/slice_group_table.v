@@ -51,8 +51,6 @@ module slice_group_table #(
   wire [ENTRIES-1:0]     entry_offerable;
   wire [ENTRIES-1:0]     entry_granted;
   wire [ENTRIES-1:0]     entry_waiting;
-  wire [ENTRIES-1:0]     entry_deferred;
-  wire [ENTRIES-1:0]     entry_offer_hit;
 
   // Select the ways of the I1 bank
   wire [3:0]  i1_bank = i1_key[3:0];
@@ -246,8 +244,6 @@ module slice_group_table #(
       assign entry_free[entry] = free;
       assign entry_granted[entry] = grant_hit;
 
-      assign entry_offer_hit[entry] = offer_hit;
-
       // Keep the opening order against each later way of the bank
       // A set bit means this way opened before the other one.
       for (other = 0; other < WAYS; other = other + 1) begin : gen_order
@@ -301,25 +297,6 @@ module slice_group_table #(
         end
       end
 
-      // Let the next offer of the bank pass over a refused group
-      // Without this a group that is refused for as long as its channel is
-      // stalled would take every offer of its bank. The mark clears at the
-      // next offer of the bank, so the group keeps its age for the one after.
-      reg  deferred;
-      wire bank_offer = |entry_offer_hit[BANK*WAYS +: WAYS];
-
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          deferred <= 1'b0;
-        end else if (refuse_hit) begin
-          deferred <= 1'b1;
-        end else if (bank_offer) begin
-          deferred <= 1'b0;
-        end
-      end
-
-      assign entry_deferred[entry] = deferred;
-
       // Offer a released group once its row is clear
       // The group in the offer stage is still released and is left out.
       assign entry_waiting[entry] = |row_wait;
@@ -327,36 +304,7 @@ module slice_group_table #(
     end
   endgenerate
 
-  // Find the oldest offerable group of each bank
-  // Deferred groups are left out when the bank has any other.
-  reg [ENTRIES-1:0] pool;
-  reg [ENTRIES-1:0] first_offerable;
-  reg               before_all;
-  integer           first;
-  integer           second;
-
-  always @(*) begin
-    for (bank = 0; bank < 16; bank = bank + 1) begin
-      if (|(entry_offerable[bank*WAYS +: WAYS] & ~entry_deferred[bank*WAYS +: WAYS])) begin
-        pool[bank*WAYS +: WAYS] = entry_offerable[bank*WAYS +: WAYS] & ~entry_deferred[bank*WAYS +: WAYS];
-      end else begin
-        pool[bank*WAYS +: WAYS] = entry_offerable[bank*WAYS +: WAYS];
-      end
-    end
-    for (bank = 0; bank < 16; bank = bank + 1) begin
-      for (first = 0; first < WAYS; first = first + 1) begin
-        before_all = pool[bank*WAYS+first];
-        for (second = 0; second < WAYS; second = second + 1) begin
-          if (second != first) begin
-            before_all = before_all & (~pool[bank*WAYS+second] | entry_older[WAYS*(bank*WAYS+first) + second]);
-          end
-        end
-        first_offerable[bank*WAYS+first] = before_all;
-      end
-    end
-  end
-
-  assign candidate = first_offerable;
+  assign candidate = entry_offerable;
 
   assign empty = &entry_free;
 

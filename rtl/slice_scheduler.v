@@ -24,44 +24,43 @@ module slice_scheduler #(
 );
 
   localparam ENTRIES = 16 * OPEN_ROWS;
-  localparam WAYS = OPEN_ROWS;
+  localparam [6:0] LAST_ENTRY = ENTRIES - 1;
 
-  reg [3:0] last_bank;
+  reg [6:0] last_entry;
   reg       sent_valid;
   reg [6:0] sent_entry;
   reg       answer_valid;
   reg [6:0] answer_entry;
   reg       refuse_q;
 
-  // Pick a bank round robin among those with an offerable group
-  wire [15:0] eligible;
-
-  genvar bank;
-  generate
-    for (bank = 0; bank < 16; bank = bank + 1) begin : gen_bank
-      assign eligible[bank] = |candidate[WAYS*bank +: WAYS];
-    end
-  endgenerate
-
-  wire [15:0] above_last = 16'hFFFE << last_bank;
-  wire [15:0] eligible_above = eligible & above_last;
-  wire [15:0] pool = (|eligible_above) ? eligible_above : eligible;
-  wire [15:0] pick_bank = pool & (~pool + 16'd1);
-
-  reg [3:0] pick_bank_number;
-  reg [6:0] pick_entry;
-  integer   index;
+  // Mark the entries whose offer is still unanswered
+  // A refused group is not offerable until its answer arrives, so the pick
+  // stops at its entry rather than pass it. Passing it would let the next
+  // offers of its channel go to groups beyond it, which the top may take
+  // ahead of it lap after lap.
+  reg [ENTRIES-1:0] unanswered;
+  integer           index;
 
   always @(*) begin
-    pick_bank_number = 4'd0;
-    pick_entry = 7'd0;
-    for (index = 0; index < 16; index = index + 1) begin
-      if (pick_bank[index]) begin
-        pick_bank_number = pick_bank_number | index[3:0];
-      end
-    end
     for (index = 0; index < ENTRIES; index = index + 1) begin
-      if (pick_bank[index / WAYS] & candidate[index]) begin
+      unanswered[index] = (offer_valid & (offer_entry == index[6:0])) | (bat_req & (bat_id == index[6:0])) | (sent_valid & (sent_entry == index[6:0])) | (answer_valid & (answer_entry == index[6:0]));
+    end
+  end
+
+  // Pick the first entry after the last offered one
+  wire [ENTRIES-1:0] stop = candidate | unanswered;
+  wire [ENTRIES-1:0] above_last = {{(ENTRIES-1){1'b1}}, 1'b0} << last_entry;
+  wire [ENTRIES-1:0] stop_above = stop & above_last;
+  wire [ENTRIES-1:0] pool = (|stop_above) ? stop_above : stop;
+  wire [ENTRIES-1:0] first_stop = pool & (~pool + {{(ENTRIES-1){1'b0}}, 1'b1});
+  wire               pick_valid = |(first_stop & candidate);
+
+  reg [6:0] pick_entry;
+
+  always @(*) begin
+    pick_entry = 7'd0;
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      if (first_stop[index]) begin
         pick_entry = pick_entry | index[6:0];
       end
     end
@@ -71,12 +70,12 @@ module slice_scheduler #(
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_entry <= 7'd0;
-      last_bank <= 4'd15;
+      last_entry <= LAST_ENTRY;
     end else begin
-      offer_valid <= |eligible;
+      offer_valid <= pick_valid;
       offer_entry <= pick_entry;
-      if (|eligible) begin
-        last_bank <= pick_bank_number;
+      if (pick_valid) begin
+        last_entry <= pick_entry;
       end
     end
   end
