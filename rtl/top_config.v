@@ -156,16 +156,72 @@ module top_config (
   assign cfg_batch_max = target[26:22];
   assign credit_value = target[33:27];
 
+  // Settle bist_fail around bist_done
+  // Each status bit crosses through its own synchronizer, so a read can mix
+  // two edges. bist_done therefore rises only once bist_fail has held its
+  // final value for two cycles, and bist_fail holds while bist_done is high
+  // and for two cycles after it falls.
+  reg  [7:0] done_fell;
+  reg  [7:0] fail_taken;
+  reg  [7:0] fail_settled;
+
+  wire [7:0] status_done = status[15:8];
+  wire [7:0] status_fail = status[23:16];
+  wire [7:0] fail_hold = status_done | done_fell;
+  wire [7:0] fail_next = (fail_hold & status_fail) | (~fail_hold & slice_bist_fail);
+  wire [7:0] fail_steady = ~(slice_bist_fail ^ status_fail);
+  wire [7:0] done_next = slice_bist_done & (status_done | (fail_settled & fail_steady));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_fell <= 8'd0;
+      fail_taken <= 8'd0;
+      fail_settled <= 8'd0;
+    end else begin
+      done_fell <= status_done;
+      fail_taken <= slice_bist_done & ~fail_hold;
+      fail_settled <= fail_taken & slice_bist_done & ~fail_hold & fail_steady;
+    end
+  end
+
+  // Raise configured two cycles after the capture
+  // A capture after a clk_mp reset can set pending on the same edge, so
+  // masks_active must have crossed before configured says it applies.
+  reg [1:0] configured_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      configured_seen <= 2'd0;
+    end else begin
+      configured_seen <= {configured_seen[0], configured};
+    end
+  end
+
   // Register the status before it crosses
   always @(posedge clk) begin
     if (!rst_n) begin
       status <= 27'd0;
     end else begin
-      status <= {configured, powered, ~pending, slice_bist_fail, slice_bist_done, slice_idle};
+      status <= {configured_seen[1], powered, ~pending, fail_next, done_next, slice_idle};
     end
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the mask change
   always @(posedge clk) begin
     if (rst_n) begin
@@ -173,6 +229,38 @@ module top_config (
         else $error("config: masks loaded while the slices were not drained");
       assert (!(load_masks & ~windows_idle))
         else $error("config: masks loaded while a window was open");
+    end
+  end
+
+  // Check bist_fail around bist_done in the crossing register
+  reg [7:0] done_last;
+  reg [7:0] done_before_last;
+  reg [7:0] fail_last;
+  reg [7:0] fail_before_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_last <= 8'd0;
+      done_before_last <= 8'd0;
+      fail_last <= 8'd0;
+      fail_before_last <= 8'd0;
+    end else begin
+      done_last <= status_done;
+      done_before_last <= done_last;
+      fail_last <= status_fail;
+      fail_before_last <= fail_last;
+    end
+  end
+
+  wire [7:0] fail_changed = status_fail ^ fail_last;
+  wire [7:0] fail_changed_last = fail_last ^ fail_before_last;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert ((fail_changed & (status_done | done_last | done_before_last)) == 8'd0)
+        else $error("config: bist_fail of slices %b changed while bist_done was high or in the two cycles after it fell", fail_changed & (status_done | done_last | done_before_last));
+      assert ((status_done & ~done_last & fail_changed_last) == 8'd0)
+        else $error("config: bist_done of slices %b rose one cycle after bist_fail changed", status_done & ~done_last & fail_changed_last);
     end
   end
 `endif
