@@ -174,7 +174,7 @@ module top_config (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      done_fell <= 8'd0;
+      done_fell <= status_done;
       fail_taken <= 8'd0;
       fail_settled <= 8'd0;
     end else begin
@@ -198,9 +198,11 @@ module top_config (
   end
 
   // Register the status before it crosses
+  // A clk_mp reset clears bist_done at once but holds bist_fail for the same
+  // two cycles, because the clk_reg side may read STATUS during the reset.
   always @(posedge clk) begin
     if (!rst_n) begin
-      status <= 27'd0;
+      status <= {3'd0, status_fail & fail_hold, 16'd0};
     end else begin
       status <= {configured_seen[1], powered, ~pending, fail_next, done_next, slice_idle};
     end
@@ -238,25 +240,27 @@ module top_config (
   reg [7:0] fail_last;
   reg [7:0] fail_before_last;
 
+  // Keep the history through resets too, and judge from the end of the
+  // first reset on, since STATUS may be read while a later one is asserted.
+  reg checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      done_last <= 8'd0;
-      done_before_last <= 8'd0;
-      fail_last <= 8'd0;
-      fail_before_last <= 8'd0;
-    end else begin
-      done_last <= status_done;
-      done_before_last <= done_last;
-      fail_last <= status_fail;
-      fail_before_last <= fail_last;
-    end
+    checking <= checking | (rst_n & reset_seen);
+    done_last <= status_done;
+    done_before_last <= done_last;
+    fail_last <= status_fail;
+    fail_before_last <= fail_last;
   end
 
   wire [7:0] fail_changed = status_fail ^ fail_last;
   wire [7:0] fail_changed_last = fail_last ^ fail_before_last;
 
   always @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (checking) begin
       assert ((fail_changed & (status_done | done_last | done_before_last)) == 8'd0)
         else $error("config: bist_fail of slices %b changed while bist_done was high or in the two cycles after it fell", fail_changed & (status_done | done_last | done_before_last));
       assert ((status_done & ~done_last & fail_changed_last) == 8'd0)
