@@ -146,7 +146,7 @@ module top_config (
     if (!rst_n) begin
       cfg_drain <= 1'b1;
     end else begin
-      cfg_drain <= target[0] | (mask_state != MASK_IDLE) | power_drain | ~configured;
+      cfg_drain <= target[0] | pending | (mask_state != MASK_IDLE) | power_drain | ~configured;
     end
   end
 
@@ -156,16 +156,74 @@ module top_config (
   assign cfg_batch_max = target[26:22];
   assign credit_value = target[33:27];
 
-  // Register the status before it crosses
+  // Settle bist_fail around bist_done
+  // Each status bit crosses through its own synchronizer, so a read can mix
+  // two edges. bist_done therefore rises only once bist_fail has held its
+  // final value for two cycles, and bist_fail holds while bist_done is high
+  // and for two cycles after it falls.
+  reg  [7:0] done_fell;
+  reg  [7:0] fail_taken;
+  reg  [7:0] fail_settled;
+
+  wire [7:0] status_done = status[15:8];
+  wire [7:0] status_fail = status[23:16];
+  wire [7:0] fail_hold = status_done | done_fell;
+  wire [7:0] fail_next = (fail_hold & status_fail) | (~fail_hold & slice_bist_fail);
+  wire [7:0] fail_steady = ~(slice_bist_fail ^ status_fail);
+  wire [7:0] done_next = slice_bist_done & (status_done | (fail_settled & fail_steady));
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      status <= 27'd0;
+      done_fell <= status_done;
+      fail_taken <= 8'd0;
+      fail_settled <= 8'd0;
     end else begin
-      status <= {configured, powered, ~pending, slice_bist_fail, slice_bist_done, slice_idle};
+      done_fell <= status_done;
+      fail_taken <= slice_bist_done & ~fail_hold;
+      fail_settled <= fail_taken & slice_bist_done & ~fail_hold & fail_steady;
+    end
+  end
+
+  // Raise configured two cycles after the capture
+  // A capture after a clk_mp reset can set pending on the same edge, so
+  // masks_active must have crossed before configured says it applies.
+  reg [1:0] configured_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      configured_seen <= 2'd0;
+    end else begin
+      configured_seen <= {configured_seen[0], configured};
+    end
+  end
+
+  // Register the status before it crosses
+  // A clk_mp reset clears bist_done at once but holds bist_fail for the same
+  // two cycles, because the clk_reg side may read STATUS during the reset.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      status <= {3'd0, status_fail & fail_hold, 16'd0};
+    end else begin
+      status <= {configured_seen[1], powered, ~pending, fail_next, done_next, slice_idle};
     end
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks until reset has been seen
+  // Gate-level runs start from random register states, so a check must not
+  // judge the cycles before the reset has acted.
+  reg reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the mask change
   always @(posedge clk) begin
     if (rst_n) begin
@@ -173,6 +231,40 @@ module top_config (
         else $error("config: masks loaded while the slices were not drained");
       assert (!(load_masks & ~windows_idle))
         else $error("config: masks loaded while a window was open");
+    end
+  end
+
+  // Check bist_fail around bist_done in the crossing register
+  reg [7:0] done_last;
+  reg [7:0] done_before_last;
+  reg [7:0] fail_last;
+  reg [7:0] fail_before_last;
+
+  // Keep the history through resets too, and judge from the end of the
+  // first reset on, since STATUS may be read while a later one is asserted.
+  reg checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    checking <= checking | (rst_n & reset_seen);
+    done_last <= status_done;
+    done_before_last <= done_last;
+    fail_last <= status_fail;
+    fail_before_last <= fail_last;
+  end
+
+  wire [7:0] fail_changed = status_fail ^ fail_last;
+  wire [7:0] fail_changed_last = fail_last ^ fail_before_last;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      assert ((fail_changed & (status_done | done_last | done_before_last)) == 8'd0)
+        else $error("config: bist_fail of slices %b changed while bist_done was high or in the two cycles after it fell", fail_changed & (status_done | done_last | done_before_last));
+      assert ((status_done & ~done_last & fail_changed_last) == 8'd0)
+        else $error("config: bist_done of slices %b rose one cycle after bist_fail changed", status_done & ~done_last & fail_changed_last);
     end
   end
 `endif
