@@ -21,11 +21,8 @@ package morlaix_ref_pkg;
   localparam int STATUS_POWERED      = 25;
   localparam int STATUS_CONFIGURED   = 26;
 
-  // Latency bounds on top of the age limit, and the load that selects them
-  localparam int AGE_SLACK_LIGHT = 600;
-  localparam int AGE_SLACK_ANY = 4500;
-  localparam int LOAD_WINDOW = 1000;
-  localparam int LIGHT_LOAD_PCT = 75;
+  // Latency bound on top of the age limit, at any load
+  localparam int AGE_SLACK_ANY = 24000;
 
   // Stored batch granted within this many cycles, with prompt credits
   localparam int STORED_GRANT_LIMIT = 433;

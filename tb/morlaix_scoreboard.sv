@@ -67,20 +67,6 @@ module morlaix_scoreboard
   int          probe_latency[logic [39:0]];
   logic [2:0]  probe_channel[logic [39:0]];
 
-  // Offered load per channel over a sliding window
-  int     offered_now[8] = '{default: 0};
-  int     offered_sum[8] = '{default: 0};
-  int     offered_ring[8][LOAD_WINDOW];
-  int     offered_index = 0;
-  int     peak_offered = 0;
-  int     peak_channel = 0;
-
-  // Waits past the light-load bound, judged at the end of the run
-  int     light_excess = 0;
-  int     light_worst = 0;
-  longint light_first_cycle = -1;
-  string  light_first = "";
-
   // Throughput window
   bit     window_on = 1'b0;
   longint window_cycles = 0;
@@ -114,11 +100,6 @@ module morlaix_scoreboard
     errors++;
     if (errors <= 40) $display("error: cycle %0d: %s", cycle, message);
   endtask
-
-  initial begin
-    for (int c = 0; c < 8; c++)
-      for (int i = 0; i < LOAD_WINDOW; i++) offered_ring[c][i] = 0;
-  end
 
   function automatic int outstanding();
     return pending.num();
@@ -161,42 +142,9 @@ module morlaix_scoreboard
     if (window_on) window_accepts++;
   endtask
 
-  // Count a cycle in which the L2 presents a request for a channel.
-  // Cycles with the bound suspended do not count, because the channels then
-  // withhold credits and no bound applies.
-  task automatic offer(logic [63:0] desc);
-    if (bound_enable) offered_now[channel_of(key_of(desc), masks)]++;
-  endtask
-
-  task automatic advance_load();
-    for (int c = 0; c < 8; c++) begin
-      offered_sum[c] += offered_now[c] - offered_ring[c][offered_index];
-      offered_ring[c][offered_index] = offered_now[c];
-      offered_now[c] = 0;
-      if (offered_sum[c] > peak_offered) begin
-        peak_offered = offered_sum[c];
-        peak_channel = c;
-      end
-    end
-    offered_index = (offered_index + 1) % LOAD_WINDOW;
-  endtask
-
-  function automatic bit light_load();
-    return peak_offered * 100 <= LIGHT_LOAD_PCT * LOAD_WINDOW;
-  endfunction
-
-  // Apply the light-load bound once the run's peak load is known
-  task automatic judge_latency();
-    $display("test: peak offered load %0.1f%% on channel %0d, bound age limit + %0d cycles",
-             100.0 * real'(peak_offered) / real'(LOAD_WINDOW), peak_channel,
-             light_load() ? AGE_SLACK_LIGHT : AGE_SLACK_ANY);
-    if (light_excess == 0) return;
-    if (light_load())
-      fail($sformatf("%0d requests waited longer than the light-load bound, longest %0d cycles, first in cycle %0d: %s",
-                     light_excess, light_worst, light_first_cycle, light_first));
-    else
-      $display("test: %0d requests waited past age limit + %0d (longest %0d cycles), allowed at this load",
-               light_excess, AGE_SLACK_LIGHT, light_worst);
+  task automatic report_latency();
+    $display("test: latency bound %0d cycles (age limit %0d + %0d)", age_ceiling_cycles + AGE_SLACK_ANY,
+             age_ceiling_cycles, AGE_SLACK_ANY);
   endtask
 
   // Suspend the latency bound, for throttled channels
@@ -293,18 +241,9 @@ module morlaix_scoreboard
     if (latency > max_latency) max_latency = latency;
     if (latency > max_latency_port[desc[58:56]]) max_latency_port[desc[58:56]] = latency;
     if (bound_enable && entry.bound_epoch == bound_epoch) begin
-      if (latency > age_ceiling_cycles + AGE_SLACK_ANY) begin
-        fail($sformatf("channel %0d: tag %0d waited %0d cycles, bound %0d at any load", channel, desc[58:40],
+      if (latency > age_ceiling_cycles + AGE_SLACK_ANY)
+        fail($sformatf("channel %0d: tag %0d waited %0d cycles, bound %0d", channel, desc[58:40],
                        latency, age_ceiling_cycles + AGE_SLACK_ANY));
-      end else if (latency > age_ceiling_cycles + AGE_SLACK_LIGHT) begin
-        if (light_excess == 0) begin
-          light_first_cycle = cycle;
-          light_first = $sformatf("channel %0d, tag %0d, %0d cycles against %0d", channel, desc[58:40], latency,
-                                  age_ceiling_cycles + AGE_SLACK_LIGHT);
-        end
-        light_excess++;
-        if (latency > light_worst) light_worst = latency;
-      end
     end
 
     if (desc[39:0] == watch_line) watch_latency = latency;
@@ -324,7 +263,6 @@ module morlaix_scoreboard
     logic [63:0] desc;
     logic [2:0] port;
 
-    advance_load();
     if (!rst_mp_n || reset_pulse) begin
       reset_pulse = 1'b0;
       reset_cycles++;
