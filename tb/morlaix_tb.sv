@@ -10,7 +10,7 @@ module morlaix_tb;
   int          seed = 1;
   real         period_mp = 1.111;
   real         period_reg = 10.0;
-  real         watchdog_ns = 60000.0;
+  real         watchdog_ns = 60000.0 + 3.0 * AGE_SLACK_ANY;
   int unsigned random_state = 32'h9e37_79b9;
 
   // Keep the bounds of the check loops in variables. The simulator unrolls
@@ -140,6 +140,7 @@ module morlaix_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_QUEUE = 3;
   localparam int MODE_FIVE = 4;
+  localparam int MODE_SCATTER = 5;
 
   int          port_mode[8] = '{default: MODE_IDLE};
   int          valid_pct[8] = '{default: 100};
@@ -161,6 +162,24 @@ module morlaix_tb;
 
   // Five interleaved streams, one bank
   logic [3:0]  five_bank[8] = '{default: 4'd0};
+
+  // Single-request rows of random keys, on one channel or on any (-1). A
+  // moved port sends only keys whose channel differs under the reset masks.
+  int          scatter_channel[8] = '{default: -1};
+  bit          scatter_moved[8] = '{default: 1'b0};
+
+  function automatic logic [39:0] scattered_line(int channel, bit moved);
+    logic [35:0] key;
+    masks_t      reset_masks = masks_of(reset_regs());
+    bit          found = 1'b0;
+
+    while (!found) begin
+      key = {4'(next_random()), 32'(next_random())};
+      found = (channel < 0 || channel_of(key, sb.masks) == channel[2:0]) &&
+              (!moved || channel_of(key, sb.masks) != channel_of(key, reset_masks));
+    end
+    return {key, 4'(next_random())};
+  endfunction
 
   function automatic logic [63:0] make_request(int port);
     logic [63:0] desc;
@@ -187,6 +206,10 @@ module morlaix_tb;
       MODE_QUEUE: begin
         desc = port_queue[port][0];
       end
+      MODE_SCATTER: begin
+        line = scattered_line(scatter_channel[port], scatter_moved[port]);
+        desc = {1'b1, 4'hF, 19'd0, line};
+      end
       MODE_FIVE: begin
         stream = int'(stream_count[port] % 5);
         position = stream_count[port] / 5;
@@ -202,7 +225,7 @@ module morlaix_tb;
 
   function automatic bit has_request(int port);
     case (port_mode[port])
-      MODE_STREAM, MODE_RANDOM, MODE_FIVE: return 1'b1;
+      MODE_STREAM, MODE_RANDOM, MODE_FIVE, MODE_SCATTER: return 1'b1;
       MODE_QUEUE: return port_queue[port].size() > 0;
       default: return 1'b0;
     endcase
@@ -251,6 +274,15 @@ module morlaix_tb;
       valid_pct[p] = percent;
       drop_pct[p] = 0;
     end
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic scatter(int port, int channel, bit moved, int percent);
+    scatter_channel[port] = channel;
+    scatter_moved[port] = moved;
+    port_mode[port] = MODE_SCATTER;
+    valid_pct[port] = percent;
+    drop_pct[port] = 0;
     traffic_on = 1'b1;
   endtask
 
@@ -743,7 +775,7 @@ module morlaix_tb;
     // Slice reset holds 16 cycles after the request crosses
     sb.closed_until = cycle + 20;
     sb.expect_dark = 1'b0;
-    sb.expect_closed = 1'b0;
+    sb.expect_closed = regs.ctrl[0];
     while (pwr_off_ack !== 1'b0) begin
       @(negedge clk_reg);
       waited++;
@@ -947,6 +979,27 @@ module morlaix_tb;
     stop_traffic();
   endtask
 
+  // Set the drain bit and offer a request on every port in every cycle
+  task automatic drain_and_offer(string what);
+    stop_traffic();
+    wait_delivered(2000, {"before ", what});
+    drain_all(what);
+    for (int p = 0; p < port_count; p++) scatter(p, -1, 1'b0, 100);
+  endtask
+
+  // Clear the drain bit once the ports have stayed closed, then check that
+  // traffic flows again
+  task automatic reopen_after_drain(longint taken_before, string what);
+    if (sb.accepted_total != taken_before)
+      fail($sformatf("%s: %0d requests taken with the drain bit set", what, sb.accepted_total - taken_before));
+    undrain();
+    wait_ready(8'hFF, 400, what);
+    wait_cycles(300);
+    stop_traffic();
+    wait_delivered(2000, what);
+    $display("test: %0d requests taken after the drain bit was cleared", sb.accepted_total - taken_before);
+  endtask
+
   // Tests
 
   task automatic start_streams();
@@ -1010,6 +1063,32 @@ module morlaix_tb;
     stop_traffic();
     channels.throttle_pct = 0;
     frozen_channel_case();
+    refused_rows_case();
+  endtask
+
+  // Every port sends single-request rows of random keys for channel 0 in a
+  // fifth of the cycles, with credits back in the next cycle. The channel is
+  // offered 1.6 times its rate, so each slice holds several refused groups
+  // of one bank for it, and every one of them must be offered again.
+  localparam int REFUSED_ROWS_CYCLES = 6000;
+
+  task automatic refused_rows_case();
+    longint taken_before[8];
+
+    $display("test: single-request rows for channel 0 on every port");
+    wait_delivered(3000, "before the refused rows");
+    channels.latency = 1;
+    for (int p = 0; p < port_count; p++) begin
+      taken_before[p] = sb.accepted_port[p];
+      scatter(p, 0, 1'b0, 20);
+    end
+    wait_cycles(REFUSED_ROWS_CYCLES);
+    stop_traffic();
+    for (int p = 0; p < port_count; p++)
+      $display("test: port %0d took %0d rows, %0d still inside", p, sb.accepted_port[p] - taken_before[p],
+               sb.outstanding_port(p));
+    wait_delivered(age_ceiling(regs) + AGE_SLACK_ANY, "refused rows");
+    channels.latency = 3;
   endtask
 
   // Freeze the credits of one channel while port 0 keeps sending to the
@@ -1887,6 +1966,56 @@ module morlaix_tb;
     release_store("store fill after the reset");
   endtask
 
+  // clk_mp reset with the drain bit set, every port offering in every
+  // cycle. The ports must stay closed until the bit is cleared.
+  task automatic drained_reset_case();
+    longint taken_before;
+
+    $display("test: clk_mp reset with the drain bit set");
+    drain_and_offer("drained clk_mp reset");
+    taken_before = sb.accepted_total;
+    wait_cycles(50);
+    reset_mp(10);
+    wait_cycles(400);
+    check_status_on("after the drained clk_mp reset");
+    reopen_after_drain(taken_before, "after the drained clk_mp reset");
+  endtask
+
+  // clk_mp resets with written masks active, every port offering keys
+  // whose channel differs under the reset masks. No request may be taken
+  // under the reset masks while the written ones are loaded again. The
+  // masks come back from clk_reg either while the slices are still in
+  // power-up or after it, depending on the clk_reg phase, so the release is
+  // stepped by one clk_mp cycle over a whole clk_reg period.
+  task automatic mask_reset_case();
+    int phase_steps = 9;
+    masks_t next;
+    logic [31:0] status;
+
+    $display("test: clk_mp reset with written hash masks");
+    stop_traffic();
+    wait_delivered(2000, "before the clk_mp reset with written masks");
+    next[0] = 36'h0_F0F0_F0F1;
+    next[1] = 36'h3_0000_F0F2;
+    next[2] = 36'h5_555A_AAA4;
+    write_masks(next);
+    read_status(status);
+    if (!status[STATUS_MASKS_ACTIVE]) fail($sformatf("STATUS %08h: written masks not active", status));
+    for (int p = 0; p < port_count; p++) scatter(p, -1, 1'b1, 100);
+    wait_cycles(200);
+    for (int step = 0; step < phase_steps; step++) begin
+      @(posedge clk_reg);
+      wait_cycles(step);
+      reset_mp(10);
+      wait_ready(8'hFF, 400, "after the clk_mp reset with written masks");
+      wait_cycles(150);
+    end
+    stop_traffic();
+    wait_delivered(2000, "after the clk_mp reset with written masks");
+    check_status_on("after the clk_mp reset with written masks");
+    check_all_registers();
+  endtask
+
   // clk_mp reset alone in mid-traffic. Eight ports offer 70 to 100% on 18
   // rows, a high load.
   task automatic test_mp_reset();
@@ -1926,6 +2055,8 @@ module morlaix_tb;
     wait_cycles(1200);
     stop_traffic();
     store_fill_case();
+    drained_reset_case();
+    mask_reset_case();
   endtask
 
   // clk_reg reset alone in mid-traffic. Four full-rate streams and four
@@ -2053,6 +2184,23 @@ module morlaix_tb;
     power_up("idle");
     wait_delivered(1000, "after idle power-down");
     stop_traffic();
+    drained_power_case();
+  endtask
+
+  // Power-down and power-up with the drain bit set, every port offering in
+  // every cycle. The ports must stay closed until the bit is cleared.
+  task automatic drained_power_case();
+    longint taken_before;
+
+    $display("test: power-down and power-up with the drain bit set");
+    drain_and_offer("drained power-down");
+    taken_before = sb.accepted_total;
+    wait_cycles(50);
+    power_down("drain bit set");
+    wait_cycles(100);
+    power_up("drain bit set");
+    wait_cycles(400);
+    reopen_after_drain(taken_before, "after the drained power-up");
   endtask
 
   // Mask changes under traffic. Eight ports at 70% on three lines of a few
@@ -2194,6 +2342,31 @@ module morlaix_tb;
     if (throughput < 40.0) fail($sformatf("random-channel throughput %0.1f%% below 40%%", throughput));
     stop_traffic();
     starve_case();
+    one_channel_rows_case();
+  endtask
+
+  // Ports 0 to 3 send single-request rows for channel 0 and ports 4 to 7
+  // rows for any channel, all at full rate, with credits back in the next
+  // cycle. The refusals of channel 0 must not keep any group of ports 0 to
+  // 3 waiting while their younger groups leave. The traffic lasts at least
+  // 25,000 cycles and always longer than the latency bound, so a group held
+  // until it stops fails the bound.
+  task automatic one_channel_rows_case();
+    int traffic_cycles = age_ceiling(regs) + AGE_SLACK_ANY + 1000;
+    int report_every = 5000;
+
+    if (traffic_cycles < 25000) traffic_cycles = 25000;
+    $display("test: full-rate single-request rows for %0d cycles, ports 0 to 3 on channel 0", traffic_cycles);
+    wait_delivered(3000, "before the one-channel rows");
+    channels.latency = 1;
+    for (int p = 0; p < port_count; p++) scatter(p, p < 4 ? 0 : -1, 1'b0, 100);
+    for (int step = 0; step < traffic_cycles; step += report_every) begin
+      wait_cycles(traffic_cycles - step < report_every ? traffic_cycles - step : report_every);
+      $display("test: cycle %0d, %0d requests inside, longest wait so far %0d cycles", cycle, sb.outstanding(),
+               sb.max_latency);
+    end
+    stop_traffic();
+    wait_delivered(age_ceiling(regs) + AGE_SLACK_ANY, "one-channel rows");
   endtask
 
   // Port 0 sends one request for channel 2, then streams full groups to
