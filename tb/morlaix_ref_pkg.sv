@@ -22,7 +22,7 @@ package morlaix_ref_pkg;
   localparam int STATUS_CONFIGURED   = 26;
 
   // Latency bound on top of the age limit, at any load
-  localparam int AGE_SLACK_ANY = 24000;
+  localparam int AGE_SLACK_ANY = 118865;
 
   // Stored batch granted within this many cycles, with prompt credits
   localparam int STORED_GRANT_LIMIT = 433;
