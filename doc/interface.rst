@@ -284,18 +284,39 @@ Ordering
      - one batch at a time leaves the slice; the order between its channels
        is free
 
-No request waits without bound. Both bounds below assume channels that
-return a credit in every cycle.
+No request waits without bound. When every channel returns each credit in
+the cycle after its request, every accepted request leaves within its
+group's age limit plus 118,865 cycles at any load, counted from the cycle in
+which its port took it, a wait in the skid buffer included. With
+N = ``OPEN_ROWS`` (3) and E = 16 N group-table entries, the bound adds up
+as follows:
 
-* When no channel is offered more than 75% of its cycles (averaged over 1,000
-  cycles), every accepted request leaves within its group's age limit plus
-  600 cycles.
-* At any load, every accepted request leaves within its group's age limit
-  plus 4,500 cycles. A slice holds at most 512 requests, and a channel serves
-  the slices that wait for it in turn, so a request has at most 511 others
-  ahead of it, each sent at no less than one eighth of a channel's rate. A
-  channel loaded beyond its capacity fills the slices that feed it, and their
-  L2 ports then slow to the channel's rate.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles, at most
+   * - a batch stored in the top is granted (see *Channel selection*)
+     - 433
+   * - a refused group is offered again
+     - E + 4 = 52
+   * - the slot of its slice and channel takes at most E - 1 other groups
+       before it, each within 433 + E + 4 cycles, so a group is granted
+       after it becomes offerable within W = 256 N\ :sup:`2` + 7,008 N + 437
+     - 23,765
+   * - a group waits for at most N - 1 older groups of its row, so it is
+       granted after its release within N W + 3 (N - 1)
+     - 71,301
+   * - its last request leaves after the grant
+     - 20
+   * - a request waits in the two-entry skid buffer, 2 W + 14
+     - 47,544
+
+These are worst cases of the design, far above what the testbench's traffic
+reaches. The specification gives no tighter bound for lighter loads. A
+channel loaded beyond its capacity fills the slices that feed it, and their
+L2 ports then slow to the channel's rate.
 
 Register port
 -------------
@@ -410,15 +431,18 @@ Every write to a configuration register sends the whole configuration to the
      - at a safe point: the ``clk_mp`` side closes every L2 port, waits until
        every slice is empty or powered down and no batch is on a channel,
        loads the masks and reopens the ports. ``STATUS.masks_active`` is 0
-       from ``reg_ack`` until then. Masks can also be changed while the
-       slices are off; they are then loaded at once.
+       from ``reg_ack`` until then, and after a ``clk_mp`` reset until masks
+       that differ from the reset values are loaded. Masks can also be
+       changed while the slices are held in reset (off or in power-up);
+       they are then loaded at once.
    * - ``CTRL.bist_start``
      - a rising value starts BIST in each powered slice once it is empty.
        Software must set ``CTRL.drain`` first and wait for ``STATUS.idle``.
        BIST runs March C- over every word of the five memories of each
        slice, which takes 1,284 ``clk_mp`` cycles from its start.
-       ``STATUS.bist_done`` rises when BIST ends, with ``bist_fail``, and both
-       clear when ``bist_start`` is cleared. BIST overwrites every stored
+       ``STATUS.bist_done`` rises when BIST ends, and ``bist_fail`` is valid
+       in any read that shows ``bist_done``. Both clear when ``bist_start``
+       is cleared. BIST overwrites every stored
        request, and L2 ports stay closed while it runs. A ``bist_start``
        still set when the slices leave reset starts BIST again once they
        are idle. Clearing ``bist_start`` while BIST runs lets it run to its
@@ -489,7 +513,8 @@ domain, and the shortest pulse that the block takes is 0.5 ns on
        credit counters clear. The channel controllers must be reset with it.
        After release the ``clk_mp`` side asks the register block for the whole
        configuration, loads the credit counters, and runs power-up; L2 ports
-       open once both are done. The register block keeps its values.
+       open once both are done and any hash-mask change that the
+       configuration brings has been loaded. The register block keeps its values.
    * - ``rst_reg_n``
      - Traffic is not disturbed: the power state and the active
        configuration are held on the ``clk_mp`` side. The register block
@@ -624,8 +649,10 @@ refused group is offered again later. A grant of a stored batch and the
 refusal of a new offer can arrive in the same cycle. The slice offers at most
 one group per cycle, a group has at most one offer outstanding, and a group is
 offered only once every older group of its row has been granted, so several
-groups of one bank can be offered at once. After a refusal the bank's next
-offer goes to another of its groups, if it has one ready.
+groups of one bank can be offered at once. The slice offers its offerable
+groups in turn, in the cyclic order of their group numbers, and does not pass
+a group whose offer is still unanswered, so a refused group is offered again
+within 16 x ``OPEN_ROWS`` + 4 cycles (52 with ``OPEN_ROWS`` = 3).
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.

@@ -282,11 +282,20 @@ released group may be offered once its bits are all clear, so the groups of
 one row leave in opening order whatever their ages, while groups of other
 rows of the same bank can be offered and wait in the top at the same time.
 Each group has at most one offer outstanding, and the slice makes at most one
-offer per cycle, choosing between banks in round-robin order and the oldest
-offerable group within a bank. A refused group is marked deferred, so that
-the bank's next offer goes to another of its groups if one is ready. Without
-this, a group refused throughout a long credit stall took every offer of its
-bank.
+offer per cycle. It takes the offerable groups in turn, in the cyclic order
+of their group numbers (one round robin over the 16 x ``OPEN_ROWS`` entries of
+the group table), and a group whose offer is still unanswered holds the turn
+at its number rather than be passed over. A refused group is therefore
+offered again after every other offerable group has been offered once, at
+most 16 x ``OPEN_ROWS`` + 4 cycles later.
+
+The top's refusal record turns this order into a bound. After the top stores
+a group in an empty slot, the next group of that slice and channel that it
+refuses becomes the only group that the slot takes. The groups that one slot
+takes from a slice therefore follow each other in cyclic order of group
+number and never pass an offerable group of that channel, so a refused group
+is stored after at most 16 x ``OPEN_ROWS`` - 1 others of its slice and
+channel.
 
 Released groups keep their entry until they are granted, so a bank never
 holds more than ``OPEN_ROWS`` groups in any state. A request for a bank with
@@ -440,6 +449,13 @@ it into the shadow. ``reg_ack`` stays low until the copy is done. If the
 and the register block sends its defaults.
 
 Each status bit crosses into ``clk_reg`` through a synchronizer of its own.
+Where one bit qualifies others in a read, the ``clk_mp`` register that feeds
+the synchronizers keeps them two cycles apart. ``bist_done`` rises only once
+``bist_fail`` has held its final value for two cycles, and ``bist_fail`` holds
+while ``bist_done`` is high and for two cycles after it falls, in a
+``clk_mp`` reset too. ``configured`` follows the capture by two cycles, so
+that ``masks_active`` has crossed first. The constraints hold each crossing
+path to one ``clk_mp`` period, so two cycles cover the skew between any two.
 
 Configuration on clk_mp
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,8 +471,8 @@ idle flag from before the drain may still be on its way. It then waits until
 every slice shows ``sts_idle`` (or the slices are off) and ``windows_idle``
 is high, loads the masks, clears the pending mark and releases the drain.
 
-``cfg_drain`` to the slices is high when ``CTRL.drain`` is set, during a mask
-change, while the power sequencer drains, and after a ``clk_mp`` reset until
+``cfg_drain`` to the slices is high when ``CTRL.drain`` is set, from the
+capture of a mask change until its masks are loaded, while the power sequencer drains, and after a ``clk_mp`` reset until
 the configuration has arrived.
 
 Power sequencer
@@ -943,8 +959,9 @@ Verification
 
 The testbench (``tb/``) is self-checking. A scoreboard compares every
 request that leaves on a channel with a reference model written from
-*Interface*, and checks the order rules and the bound on waiting (the age
-limit plus 600 cycles, left out while the channels are throttled). Each run
+*Interface*, and checks the order rules and the bound on waiting of
+*Interface*, section *Ordering* (left out while the channels are
+throttled). Each run
 is selected with ``+test=NAME``.
 
 .. list-table::
@@ -1050,15 +1067,13 @@ Open points
 These were found by reading this plan against *Interface* and are not yet
 settled by a run:
 
-* The bound of 600 cycles beyond the age limit in *Interface*, section
-  *Ordering*, is not derived here. A group can wait behind every older
-  released group of its bank, each waiting for its own grant, so the bound
-  depends on how many released groups a slice holds. The scoreboard checks
-  it only for the traffic that the runs drive.
-* A refused group is refused again for as long as the slot that it hashes to
-  is full, and the slice cannot see which slot that is. Offers spent on it
-  are lost to other banks. The slice's policy for offering a refused group
-  again is part of what ``random_hash`` measures.
+* The latency bound of *Interface*, section *Ordering*, is a worst case
+  built on the top's 433-cycle grant bound for each group that a slot takes
+  ahead of a refused one. The scoreboard checks it only for the traffic
+  that the runs drive, which stays far below it.
+* A slot with a refusal record stays empty until the slice offers the
+  recorded group again, up to 16 x ``OPEN_ROWS`` + 4 cycles, so one slice feeds one busy
+  channel at most one batch per round of its offers.
 * A slice picked by two channels in one cycle accepts one of them, and the
   other channel grants nothing in that cycle. Whether the behavioural
   estimate includes this loss is not recorded.
