@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. No flow or
 simulation was run for the review. Where a model or script named in the last
 column is not yet in the project, its row stays open until it is. A second reading of the plan found six
-more cases (S1 to S6). Every fix below is in the document *Plan* or in
+more cases (S1 to S6). Tests written from *Interface* after release 1.1
+found four faults of the RTL (D1 to D4), and the changes that mend them were
+reviewed in the same way, from the requirements and the changed plan alone
+(V1 to V7). Every fix below is in the document *Plan* or in
 *Interface*. The last column names the test or run that checks the fix
 (bench runs by their ``+test`` name). Their results are recorded with the
 runs, not here.
@@ -288,3 +291,93 @@ runs, not here.
        and ``l2_ready`` alone passes a gate with the synchronized reset, as
        ``ch_valid`` does.
      - the clamp check, ``mp_reset``, sign-off timing of the top
+   * - D1
+     - With ``CTRL.drain`` set, the slices leave reset after a power-up or a
+       ``clk_mp`` reset, and ``l2_ready`` is high for one cycle, because the
+       slice's copy of the drain reset to open. ``bist_request`` had the
+       same fault.
+     - high
+     - Both registers reset to their closed value.
+     - ``power`` and ``mp_reset`` (drained power-up and reset)
+   * - D2
+     - After a ``clk_mp`` reset with written masks, the capture set
+       ``pending`` while ``cfg_drain`` still followed the idle mask state,
+       so the ports opened for a cycle and requests left on the channel of
+       the reset masks.
+     - high
+     - ``cfg_drain`` is held while a change is pending.
+     - ``mp_reset`` (nine resets over one ``clk_reg`` period)
+   * - D3
+     - Three refused groups of one bank and channel were offered in turns
+       of two, and a slot whose record named the third stayed empty for
+       good. With two groups a bank, the bank order and the record kept a
+       fixed phase, and one group waited over 6,000 cycles.
+     - high
+     - One round robin over group numbers, in which an unanswered offer
+       holds the turn. The groups that a slot takes then advance in group
+       order and never pass a refused group, which bounds its wait
+       (*Interface*, section *Ordering*).
+     - ``random`` (refused rows on one channel) and ``random_hash``
+       (full-rate rows on one channel)
+   * - D4
+     - ``bist_done`` and ``bist_fail`` crossed to ``clk_reg`` on separate
+       paths from one edge, so a read could show a faulty memory as passed.
+     - high
+     - ``bist_fail`` is final two cycles before ``bist_done`` rises and holds
+       two cycles after it falls.
+     - an assertion in the configuration block, in every run
+   * - V1
+     - A slot with a refusal record refills only when the slice offers the
+       recorded group again, once per round of its offers. With
+       ``OPEN_ROWS`` = 6 and 96 groups of one slice for one busy channel,
+       the last request leaves about 9,100 cycles after its release, and
+       one slice feeds a busy channel one batch per round.
+     - high
+     - None in this change, which adds no feature. The bound of
+       *Interface* allows for it, and the workload still measures 95.9%.
+       Moving the recorded group into the slot in the top would need the
+       group's length in the record and a change to the slice protocol.
+     - ``workload`` (throughput); listed as open in the README
+   * - V2
+     - A ``clk_mp`` reset cleared ``bist_done`` and ``bist_fail`` of the
+       crossing register on one edge, and ``STATUS`` may be read during
+       that reset.
+     - medium
+     - The reset clears ``bist_fail`` two cycles after ``bist_done``.
+     - the assertion of D4, which now also judges resets
+   * - V3
+     - *Interface* still said that ``bist_done`` rises with ``bist_fail``,
+       that the ports open after a reset once the configuration is loaded,
+       and that ``masks_active`` is 0 only from ``reg_ack``.
+     - medium
+     - *Interface* states the spacing, the wait for a mask load after a
+       reset, and ``masks_active`` after a reset.
+     - ``mp_reset``, ``bist``
+   * - V4
+     - "Does not pass a group whose offer is unanswered" could be read as
+       holding the turn at the group just offered.
+     - low
+     - *Plan* says that the turn moves past the group just offered and
+       waits only when it comes round to an unanswered one.
+     - ``random_hash``
+   * - V5
+     - "While the slices are off" left open whether power-up counts, so a
+       mask change after a reset with VDD_SW off could wait for ever.
+     - low
+     - Masks load at once while the slice reset is held, which covers off
+       and power-up; *Interface* says so.
+     - ``masks`` (masks written with the slices off)
+   * - V6
+     - The two-cycle spacing of status bits needs a bound on the skew
+       between crossing paths.
+     - low
+     - Each crossing path is held to one ``clk_mp`` period by the
+       constraints (*Plan*, section *Register block*).
+     - sign-off timing of the top
+   * - V7
+     - With ``bist_start`` cleared and set again while BIST runs, the second
+       run starts only after the first ends, so ``bist_done`` comes later
+       than 1,287 cycles after the second rise.
+     - low
+     - The 1,287 cycles count from the rise that starts the run.
+     - ``bist``

@@ -650,12 +650,14 @@ refusal of a new offer can arrive in the same cycle. The slice offers at most
 one group per cycle, a group has at most one offer outstanding, and a group is
 offered only once every older group of its row has been granted, so several
 groups of one bank can be offered at once. The slice offers its offerable
-groups in turn, in the cyclic order of their group numbers, and does not pass
-a group whose offer is still unanswered, so a refused group is offered again
+groups in turn, in the cyclic order of their group numbers. The turn moves on
+past the group just offered and waits where it comes round again to a group
+whose offer is still unanswered, so a refused group is offered again
 within 16 x ``OPEN_ROWS`` + 4 cycles (52 with ``OPEN_ROWS`` = 3).
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.
 It falls 5 cycles after ``bist_start`` rises and stays 0 while BIST runs,
-and ``bist_done`` rises 1,287 cycles after ``bist_start``. It is a register output and falls
+and ``bist_done`` rises 1,287 cycles after the rise of ``bist_start`` that
+starts the run. It is a register output and falls
 in the cycle after a request is taken.

@@ -284,8 +284,9 @@ rows of the same bank can be offered and wait in the top at the same time.
 Each group has at most one offer outstanding, and the slice makes at most one
 offer per cycle. It takes the offerable groups in turn, in the cyclic order
 of their group numbers (one round robin over the 16 x ``OPEN_ROWS`` entries of
-the group table), and a group whose offer is still unanswered holds the turn
-at its number rather than be passed over. A refused group is therefore
+the group table). The turn moves on past the group just offered, and waits
+only where it comes round again to a group whose offer is still unanswered,
+rather than pass it. A refused group is therefore
 offered again after every other offerable group has been offered once, at
 most 16 x ``OPEN_ROWS`` + 4 cycles later.
 
@@ -1039,7 +1040,7 @@ RTL freeze
 The RTL of both levels is frozen at commit be78d50. Every bench run passes on
 it, and the benches reach 100% of its lines at both levels. From here on an
 RTL change needs a reason from a report, a review or a failing test, and the
-coverage check runs in CI with the bench. Two changes followed, each with
+coverage check runs in CI with the bench. These changes followed, each with
 its reason:
 
 .. list-table::
@@ -1060,6 +1061,30 @@ its reason:
      - with the clamps under their slices, as the clamp check requires, the
        reset path through the clamps into the matcher missed setup by
        75 ps (run clamps-1)
+   * - ec69e88
+     - the slice's registered drain and BIST request reset to their closed
+       value
+     - the L2 ports opened for one cycle as the slices left reset with
+       ``CTRL.drain`` or ``bist_start`` set (``power``, ``mp_reset``)
+   * - 847c102
+     - ``cfg_drain`` is held while a hash-mask change is pending
+     - after a ``clk_mp`` reset with written masks, the ports opened for one
+       cycle before the masks were loaded, and requests left on the channel
+       of the reset masks (``mp_reset``)
+   * - 7ce1186
+     - the slice offers its groups in one round robin over group numbers,
+       and an unanswered offer holds the turn
+     - three refused groups of one bank were offered in turns of two, so a
+       slot whose refusal record named the third stayed empty, and with two
+       groups a bank the record could miss one group for tens of thousands
+       of cycles (``random``, ``random_hash``)
+   * - 1485e6e, 185da6b
+     - the register that feeds the status synchronizers spaces
+       ``bist_done`` two cycles from ``bist_fail``, in a ``clk_mp`` reset
+       too, and ``configured`` two cycles after the capture
+     - a ``STATUS`` read could show ``bist_done`` with a faulty memory's
+       ``bist_fail`` still 0 (an assertion in the configuration block
+       fires in the ``bist`` run on the earlier register)
 
 Open points
 -----------
