@@ -268,6 +268,32 @@ module morlaix_tb;
     l2_desc <= desc_next;
   end
 
+  // Channel watch
+  // Runs of one key on each channel while run_watch is set, and the tags
+  // of order_key in the order in which they leave
+  bit          run_watch = 1'b0;
+  logic [35:0] run_key[8] = '{default: 36'd0};
+  int          run_length[8] = '{default: 0};
+  int          run_lengths[logic [35:0]][$];
+  logic [35:0] order_key = '1;
+  int          order_tags[$];
+
+  always @(negedge clk_mp) begin
+    logic [63:0] desc;
+    for (int c = 0; c < port_count; c++) begin
+      desc = ch_desc[64*c +: 64];
+      if (ch_valid[c] && desc[39:4] == order_key) order_tags.push_back(int'(desc[55:40]));
+      if (run_length[c] > 0 && (!ch_valid[c] || desc[39:4] != run_key[c])) begin
+        if (run_watch) run_lengths[run_key[c]].push_back(run_length[c]);
+        run_length[c] = 0;
+      end
+      if (ch_valid[c]) begin
+        run_key[c] = desc[39:4];
+        run_length[c]++;
+      end
+    end
+  end
+
   task automatic set_traffic(int mode, int percent);
     for (int p = 0; p < 8; p++) begin
       port_mode[p] = mode;
@@ -1199,6 +1225,7 @@ module morlaix_tb;
     refusal_case();
     deferral_case();
     grant_sweep_case();
+    row_turn_case();
   endtask
 
   // Each port sends 24 requests to one row of each bank in turn, at random
@@ -1471,6 +1498,97 @@ module morlaix_tb;
 
     channels.frozen_channel[channel] = 1'b0;
     sb.resume_bound();
+    stop_traffic();
+    clear_probes();
+  endtask
+
+  // Slice 0 holds two groups of one row in bank 0, the older in place 1
+  // and the younger in place 0, while the top cannot take the older one.
+  // Their channel has its credits spent and held, a group of another row
+  // waits in the slot and a third holds the refusal record. When the
+  // credits return, the offer turn reaches place 0 before place 1, so a
+  // younger group that did not wait for its row would leave first. Both
+  // groups carry the same three lines.
+  task automatic row_turn_case();
+    int port = 0;
+    int channel = 3;
+    int other_channel = 1;
+    int waited;
+    logic [39:0] stored;
+    logic [39:0] recorded;
+    logic [39:0] blocker;
+    logic [39:0] row_line;
+    longint taken;
+
+    $display("test: two groups of one row in slice 0, bank 0, younger in place 0, channel %0d held", channel);
+    wait_delivered(3000, "before the row turn case");
+    write_register(REG_BATCH, 32'd3);
+    write_register(REG_AGE, {6'd0, 10'(SWEEP_AGE), 6'd0, 10'(SWEEP_AGE)});
+    wait_credits_returned("row turn: credits not returned before the case");
+    sb.probe_on = 1'b1;
+    foreach (port_mode[p]) begin
+      port_mode[p] = MODE_QUEUE;
+      valid_pct[p] = 100;
+      drop_pct[p] = 0;
+    end
+    traffic_on = 1'b1;
+
+    // Spend the channel's credits from port 7 and hold them
+    sb.suspend_bound();
+    channels.frozen_channel[channel] = 1'b1;
+    for (int n = 0; n < channels.limit; n++)
+      port_queue[7].push_back({1'b1, 4'hF, 19'd0, line_on(32'h00D0_0000 + 32'(n / 3) * 32'h100, 0, 0, channel) + 40'(n % 3)});
+    waited = 0;
+    while ((sb.outstanding_port(7) != 0 || port_queue[7].size() != 0) && waited < 1000) begin
+      @(negedge clk_mp);
+      waited++;
+    end
+    if (channels.held(channel) != channels.limit)
+      fail($sformatf("row turn: channel %0d holds %0d requests, expected all %0d credits spent",
+                     channel, channels.held(channel), channels.limit));
+
+    // Store one group in the slot and refuse a second, which takes the record
+    // Then open the older group of the row in place 1 while a full group of
+    // another row, for a free channel, holds place 0 and leaves. All of this
+    // must happen before the stored group has waited long enough to reserve
+    // the slice, which would hold the group in place 0 as well.
+    stored = line_on(32'h00D8_0000, 5, 0, channel);
+    recorded = line_on(32'h00D9_0000, 6, 0, channel);
+    blocker = line_on(32'h00DA_0000, 0, 0, other_channel);
+    row_line = line_on(32'h00DB_0000, 0, 0, channel);
+    order_key = row_line[39:4];
+    order_tags.delete();
+    for (int i = 0; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, stored + 40'(i)});
+    for (int i = 0; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, recorded + 40'(i)});
+    port_queue[port].push_back({1'b1, 4'hF, 19'd0, blocker});
+    port_queue[port].push_back({1'b1, 4'hF, 19'd0, row_line});
+    for (int i = 1; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, blocker + 40'(i)});
+    for (int i = 1; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, row_line + 40'(i)});
+    wait_cycles(40);
+    if (!sb.probe_cycle.exists(blocker))
+      fail("row turn: the group in place 0 has not left");
+    if (sb.probe_cycle.exists(row_line))
+      fail("row turn: the older group left while its channel was held");
+
+    // Open the younger group in place 0 and let it be refused a few times
+    taken = sb.accepted_port[port];
+    for (int i = 0; i < 3; i++) port_queue[port].push_back({1'b1, 4'hF, 19'd0, row_line + 40'(i)});
+    wait_cycles(150);
+    if (sb.accepted_port[port] != taken + 3)
+      fail($sformatf("row turn: port %0d took %0d of the younger group's 3 requests", port, sb.accepted_port[port] - taken));
+
+    // Return the credits and check the order of the two groups
+    channels.frozen_channel[channel] = 1'b0;
+    sb.resume_bound();
+    wait_delivered(3000, "row turn");
+    $display("test: row turn: key %09h left with tags %p", order_key, order_tags);
+    if (order_tags.size() != 6)
+      fail($sformatf("row turn: %0d requests of key %09h left, expected 6", order_tags.size(), order_key));
+    for (int i = 1; i < order_tags.size(); i++)
+      if (16'(order_tags[i] - order_tags[i - 1]) > 16'h7FFF)
+        fail($sformatf("row turn: tag %0d left after tag %0d, the younger group of the row ahead of the older",
+                       order_tags[i], order_tags[i - 1]));
+    order_key = '1;
     stop_traffic();
     clear_probes();
   endtask
@@ -2482,6 +2600,60 @@ module morlaix_tb;
     end
     $display("test: largest run of one key on a channel: %0d", sb.max_segment);
     stop_traffic();
+    batch_length_case();
+  endtask
+
+  // Each port sends one row of its own, on its own channel, one request
+  // every other cycle, for every BATCH.max with bit 2 set. A group then
+  // fills long before its age limit, and a batch ends well before the next
+  // group of the row fills, so every run of the key on the channel is one
+  // batch and must hold exactly BATCH.max requests.
+  localparam int BATCH_GROUPS = 4;
+
+  task automatic batch_length_case();
+    int sizes[8] = '{4, 5, 6, 7, 12, 13, 14, 15};
+    logic [39:0] row_line[8];
+    int size;
+
+    write_register(REG_AGE, 32'h0100_0100);
+    foreach (sizes[n]) begin
+      size = sizes[n];
+      $display("test: one row per port at half rate, BATCH %0d", size);
+      write_register(REG_BATCH, 32'(size));
+      wait_delivered(2000, "before the batch length case");
+      run_lengths.delete();
+      run_watch = 1'b1;
+      for (int p = 0; p < port_count; p++) begin
+        row_line[p] = line_on(32'h0052_0000 + 32'(n) * 32'h1000 + 32'(p) * 32'h100, p, 0, p);
+        port_mode[p] = MODE_QUEUE;
+        valid_pct[p] = 100;
+        drop_pct[p] = 0;
+      end
+      traffic_on = 1'b1;
+      for (int i = 0; i < BATCH_GROUPS * size; i++) begin
+        for (int p = 0; p < port_count; p++)
+          port_queue[p].push_back({1'b1, 4'hF, 19'd0, row_line[p] + 40'(i % 16)});
+        wait_cycles(2);
+      end
+      wait_delivered(2000, "batch length");
+      wait_cycles(2);
+      run_watch = 1'b0;
+
+      // Check every batch of every port
+      for (int p = 0; p < port_count; p++) begin
+        if (!run_lengths.exists(row_line[p][39:4])) begin
+          fail($sformatf("BATCH %0d: no batch of port %0d seen", size, p));
+          continue;
+        end
+        if (run_lengths[row_line[p][39:4]].size() != BATCH_GROUPS ||
+            run_lengths[row_line[p][39:4]].sum() with (int'(item != size)) != 0)
+          fail($sformatf("BATCH %0d: port %0d sent %0d requests of key %09h in batches of %p, expected %0d of %0d",
+                         size, p, BATCH_GROUPS * size, row_line[p][39:4], run_lengths[row_line[p][39:4]],
+                         BATCH_GROUPS, size));
+      end
+    end
+    stop_traffic();
+    write_register(REG_BATCH, 32'd16);
   endtask
 
   // Run
