@@ -28,7 +28,7 @@ morlaix-1ghz,exceptions,10
 morlaix-1ghz,hold_slack_ns,0.008672
 morlaix-1ghz,max_delays_ns,1
 morlaix-1ghz,period_ns,1
-morlaix-1ghz,power_mw,428.475
+morlaix-1ghz,power_mw,428.024
 morlaix-1ghz,setup_slack_ns,0.010681
 morlaix-1ghz,synth_cells,22450
 morlaix-1ghz,timed_endpoints,24901
