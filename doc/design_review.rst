@@ -137,9 +137,10 @@ runs, not here.
        looked equally old, and the slice could send the younger first, so
        a read could pass a write to the same line.
      - high
-     - Each bank keeps its groups in opening order. A bank offers its
-       oldest released group first and only one at a time, and after a
-       refusal it offers that group again before any younger one.
+     - Each bank keeps its groups in opening order, and a group of a row is
+       offered only once every older group of that row has been granted
+       (row O8 keeps this order per row, and row D3 sets the order of
+       offers between rows).
      - ``order``, and the message model
    * - S3
      - At power-down the sequencer took an ``sts_idle`` that was set before

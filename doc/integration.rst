@@ -225,16 +225,39 @@ with the changes below.
        draw's own sample as checked, and run your chip DRC over the whole
        block.
    * - flat hold at FF
-     - Flat timing across the hierarchy passes hold at FF with 0.000 ns at
-       the report's resolution of 1 ps, at both grades. The top keeps extra
-       hold delay at every slice input for it, but nothing is left over, so
-       time the block flat (both netlists and both SPEF files) in your chip
-       hold analysis rather than from the block's timing model alone.
+     - Flat timing across the hierarchy passes hold at FF with +0.1 ps at
+       900 MHz (run flat-4, judged on the unrounded slack). The top keeps
+       extra hold delay at every slice input for it, but almost nothing is
+       left over, so time the block flat (both netlists and both SPEF
+       files) in your chip hold analysis rather than from the block's timing
+       model alone.
    * - grades
      - The layout flow closes at 1.0 GHz. At 900 MHz every path but the
        slice's own boundary ports has more setup slack than at 1.0 GHz,
        because the inside share of the slice-top boundary is fixed in
        picoseconds.
+
+After release 1.1
+-----------------
+
+The RTL of releases 1.0 and 1.1 has four faults that later commits mend
+(*Design review*, rows D1 to D4). With either release, avoid them as
+follows:
+
+* Clear ``CTRL.drain`` and ``CTRL.bist_start`` before a power-up or a
+  ``clk_mp`` reset, because the L2 ports can open for one cycle as the
+  slices leave reset with either set.
+* After a ``clk_mp`` reset, hold the L2 requests off until
+  ``STATUS.masks_active`` and ``STATUS.configured`` are both 1, because
+  requests can be taken under the reset masks for a cycle.
+* Read ``STATUS`` again after ``bist_done`` is first seen, and take
+  ``bist_fail`` from the second read.
+* Expect refused groups of one slice and channel to wait far longer than
+  the released specification's bound under heavy traffic to one channel,
+  and a slice to stop sending to that channel in rare cases.
+
+The mended layouts are signed off at both grades (run signoff-mend-3), but
+no release of them has been made, so no hand-off of them is labelled.
 
 Floorplan at chip level
 -----------------------

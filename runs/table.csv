@@ -76,3 +76,13 @@ ci-14,2026-12-22,918a497,both,CI from a clean clone with an empty home (pass in 
 drc-seeds-7,2026-12-22,918a497,morlaix,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.1.rst
 ci-15,2026-12-22,602f0ac,both,CI from a clean clone with an empty home (pass in 1081 s beside two DRC draws),,,,,,,,runs/release-1.1.rst
 ci-16,2026-12-22,8dc0de0,both,CI from a clean clone with an empty home (pass in 471 s),,,,,,,,runs/release-1.1.rst
+flat-4,2026-12-23,ead23c4,both,"flat timing at 900 MHz on the release 1.1 layouts with the unrounded check (pass, FF hold +0.1 ps)",115.6,,0.1,,,,,runs/mend-1.rst
+timing-mend-1,2026-12-23,b7976c5,morlaix_slice,"timing sign-off at 1.0 GHz (pass)",5.2,0,13.5,,,,,runs/mend-1.rst
+timing-mend-1,2026-12-23,b7976c5,morlaix,"timing sign-off at 1.0 GHz (pass), flat timing at 1.0 GHz (pass, FF hold +8.7 ps)",10.7,0,8.7,,,,,runs/mend-1.rst
+signoff-mend-1,2026-12-23,b7976c5,morlaix_slice,make signoff: SIGNOFF PASS at 900 MHz and 1.0 GHz,5.2,0,13.5,0,0,10905,29642,runs/mend-1.rst
+signoff-mend-1,2026-12-23,b7976c5,morlaix,"make signoff: SIGNOFF FAIL at 900 MHz on the record check (excepted endpoints 21,996 against 21,920); 1.0 GHz not run",121.7,0,8.7,0,0,142581,29554,runs/mend-1.rst
+signoff-mend-2,2026-12-23,ecfe709,morlaix_slice,"make signoff: SIGNOFF PASS at 900 MHz and 1.0 GHz (two mutant survivors, later caught)",5.2,0,13.5,0,0,10905,29642,runs/mend-1.rst
+signoff-mend-2,2026-12-23,ecfe709,morlaix,"make signoff: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7), own checks pass",10.7,0,8.7,0,0,142581,29554,runs/mend-1.rst
+ci-17,2026-12-23,ecfe709,both,CI from a clean clone with an empty home (pass in 321 s beside run signoff-mend-2),,,,,,,,runs/mend-1.rst
+signoff-mend-3,2026-12-23,2e20eeb,morlaix_slice,make signoff: SIGNOFF PASS at 900 MHz and 1.0 GHz (mutants 30 of 30),5.2,0,13.5,0,0,10905,29642,runs/mend-1.rst
+signoff-mend-3,2026-12-23,2e20eeb,morlaix,"make signoff: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7), own checks pass",10.7,0,8.7,0,0,142581,29554,runs/mend-1.rst
