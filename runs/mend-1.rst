@@ -164,4 +164,5 @@ Not run on these layouts: the release bars, the hand-off and its read-back
 checks, the path report, and DRC draws beyond the default one of each
 sign-off run. CI (run ci-17, a clean clone of commit ecfe709 with an empty
 home folder) passed in 321 s while run signoff-mend-2 ran, and run ci-18
-repeats it on the final commit.
+(a clean clone of commit 8d4dafc, empty home, nothing else running) passed
+in 284 s.

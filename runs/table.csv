@@ -86,3 +86,4 @@ signoff-mend-2,2026-12-23,ecfe709,morlaix,"make signoff: SIGNOFF PASS at 900 MHz
 ci-17,2026-12-23,ecfe709,both,CI from a clean clone with an empty home (pass in 321 s beside run signoff-mend-2),,,,,,,,runs/mend-1.rst
 signoff-mend-3,2026-12-23,2e20eeb,morlaix_slice,make signoff: SIGNOFF PASS at 900 MHz and 1.0 GHz (mutants 30 of 30),5.2,0,13.5,0,0,10905,29642,runs/mend-1.rst
 signoff-mend-3,2026-12-23,2e20eeb,morlaix,"make signoff: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7), own checks pass",10.7,0,8.7,0,0,142581,29554,runs/mend-1.rst
+ci-18,2026-12-23,8d4dafc,both,CI from a clean clone with an empty home (pass in 284 s),,,,,,,,runs/mend-1.rst
