@@ -53,25 +53,26 @@ carry the RTL faults mended since.
 | flat timing across the hierarchy, SS setup / FF hold, worst mode | slack >= 0, judged unrounded | setup +118.7 ps; hold +8.7 ps | setup +7.7 ps; hold +8.7 ps | yes |
 | static IR drop at peak power | slice 0.8%, top 1.6% per rail (3% at 1.25 times peak) | slice 0.23%; top VDD_SW 0.94%, VSS 0.83%, VDD 0.47% | slice 0.26%; top VDD_SW 1.01%, VSS 0.89%, VDD 0.52% | yes (SRAM power an estimate) |
 | power at the workload | no limit (estimate) | slice 48.9 mW; whole block 398.2 mW | slice 52.5 mW; whole block 428.0 mW | not a target |
+| run (commit) | | signoff-mend-3 (2e20eeb) | signoff-mend-3 (2e20eeb) | |
 
-| target | limit | measured, both grades | met |
-|---|---|---|---|
-| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes |
-| throughput, workload run | at least 90% | 95.9% (a bench figure in cycles, the same at both grades) | yes |
-| die area | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,905.1 um2; top 142,581 um2 (less the 50 x 50 um keep-out) | yes |
-| slice cells | planned 24,000; ceiling 48,000 | 26,506 synthesized, 29,642 placed (`OPEN_ROWS` = 3) | under the ceiling, 10% over the plan |
-| top cells of its own | planned 14,000; ceiling 28,000 | 22,450 synthesized, 29,554 placed | under the ceiling (*Plan*, section *Size as built*) |
-| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 52.6% at the scan swap in run grades-1 (92c8026); 55.3% final | yes, at the floorplan |
-| SLVT share per level | at most 28% | slice 8.4% (2,480 of 29,385), top 25.7% (7,608 of 29,550) | yes |
-| channels between slices | at most 12 um | 11.93 um | yes |
-| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | yes |
-| clock skew and clock-pin slew | port skew 5% of the period (55.6 or 50 ps), slew 60 ps at TT | slice port skew 7.6 ps, slew 39.5 ps; top port skew 11.4 ps, slew 48.9 ps | yes |
-| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew (36 of 120 and 292 of 1,458); the rest of each die is unchecked |
-| power-down simulation on the final netlists | no unknown output, traffic resumes | pass (796 cycles) | yes |
-| BIST from the register port on the final netlists | no fail | pass, and the faulty memory is caught | yes |
-| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes |
-| scan shift through every chain | every chain | 35 of 35 | yes |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 (2 more proved equivalent) and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below |
+| target | limit | measured, both grades | met | run (commit) |
+|---|---|---|---|---|
+| modes func, shift, off | all timed | pass in every mode at SS, TT and FF | yes | signoff-mend-3 (2e20eeb) |
+| throughput, workload run | at least 90% | 95.9% (a bench figure in cycles, the same at both grades) | yes | signoff-mend-3 (2e20eeb) |
+| die area | slice at most 10,935 um2; top at most 142,850 um2 | slice 10,905.1 um2; top 142,581 um2 (less the 50 x 50 um keep-out) | yes | signoff-mend-3 (2e20eeb) |
+| slice cells | planned 24,000; ceiling 48,000 | 26,506 synthesized, 29,642 placed (`OPEN_ROWS` = 3) | under the ceiling, 10% over the plan | signoff-mend-3 (2e20eeb) |
+| top cells of its own | planned 14,000; ceiling 28,000 | 22,450 synthesized, 29,554 placed | under the ceiling (*Plan*, section *Size as built*) | signoff-mend-3 (2e20eeb) |
+| slice utilization (*Plan*, section *Utilization*) | 53% at the floorplan | 53% at the scan swap (5,502 um2 of cells in a 10,355.9 um2 core); 55.3% final | yes, at the floorplan | signoff-mend-3 (2e20eeb) |
+| SLVT share per level | at most 28% | slice 8.4% (2,480 of 29,385), top 25.7% (7,608 of 29,550) | yes | signoff-mend-3 (2e20eeb) |
+| channels between slices | at most 12 um | 11.93 um | yes | signoff-mend-3 (2e20eeb) |
+| north-east keep-out | 50 x 50 um, no cells, no M1 to M7 | no cell and no M1 to M7 wire inside | yes | signoff-mend-3 (2e20eeb) |
+| clock skew and clock-pin slew | port skew 5% of the period (55.6 or 50 ps), slew 60 ps at TT | slice port skew 7.6 ps, slew 39.5 ps; top port skew 11.4 ps, slew 48.9 ps | yes | signoff-mend-3 (2e20eeb) |
+| DRC and router violations | none | slice 0 and 0; top 0 and 0 | yes, on the windows that DRC drew (36 of 120 and 292 of 1,458); the rest of each die is unchecked | signoff-mend-3 (2e20eeb) |
+| power-down simulation on the final netlists | no unknown output, traffic resumes | pass (796 cycles) | yes | signoff-mend-3 (2e20eeb) |
+| BIST from the register port on the final netlists | no fail | pass, and the faulty memory is caught | yes | signoff-mend-3 (2e20eeb) |
+| every VDD_SW-to-VDD crossing passes a clamp | every crossing | 968 of 968 (8 unread outputs reach no cell) | yes | signoff-mend-3 (2e20eeb) |
+| scan shift through every chain | every chain | 35 of 35 | yes | signoff-mend-3 (2e20eeb) |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | slice 30 of 30 (2 more proved equivalent) and 20 of 20; top 28 of 30 and 20 of 20 | yes; two top survivors listed below | signoff-mend-3 (2e20eeb) |
 
 The RTL froze at commit be78d50, and *Plan*, section *RTL freeze*, lists
 every later change with its reason. The testbench was locked from release
