@@ -394,7 +394,8 @@ not list read 0, and writes to them have no effect.
      - RO
      -
      - [7:0] ``idle``: slice s is drained and empty (0 while BIST runs
-       and while the slices are off).
+       and while the slices are off, and it can show 1 for one ``clk_mp``
+       cycle as the slices leave reset).
        [15:8] ``bist_done``. [23:16] ``bist_fail``.
        [24] ``masks_active``: no mask change is pending.
        [25] ``powered``: the slices are out of reset and unclamped.
@@ -657,6 +658,8 @@ within 16 x ``OPEN_ROWS`` + 4 cycles (52 with ``OPEN_ROWS`` = 3).
 
 ``sts_idle`` is 1 when ``cfg_drain`` has been registered, ``l2_ready`` is
 low, and the slice holds no request, group, offered batch or batch in flight.
+It is also 1 for one cycle after the first clock edge at which ``rst_n`` is
+high, whatever ``cfg_drain`` is, because the slice leaves reset closed.
 It falls 5 cycles after ``bist_start`` rises and stays 0 while BIST runs,
 and ``bist_done`` rises 1,287 cycles after the rise of ``bist_start`` that
 starts the run. It is a register output and falls

@@ -108,11 +108,6 @@ Open, each with its reason:
   these.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
-- A slice leaving reset with `CTRL.drain` clear can show `sts_idle` for one
-  cycle, because its drain register now resets closed. The slice is empty
-  and its port closed in that cycle, so no request is affected, but a
-  `bist_start` set without the drain that software must set first could
-  start BIST then.
 - The weaknesses listed in *Testbench failures*, among them the power-control
   filter that simulation can't exercise, races aimed only at some ports,
   scan that the RTL bench does not shift, the row-order test that reaches
