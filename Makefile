@@ -84,7 +84,7 @@ signoff: signoff-top
 # them, and the target fails at the end if any step failed. It starts only
 # from a clean work tree and an empty build folder, because the release's
 # figures must come from one rebuild of the commit that it names.
-RELEASE = 1.1
+RELEASE = 1.2
 RELEASE_RUN ?= release-$(RELEASE)
 RELEASE_LOG = build/release
 

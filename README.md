@@ -144,7 +144,7 @@ running, it took 4 min 44 s and passed (run ci-18).
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of all four configurations, then `make checks` (48 minutes in run signoff-mend-2) |
-| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of all four configurations, `make checks`, the hand-off of release 1.1, both read-back checks and both reports (about four hours) |
+| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of all four configurations, `make checks`, the hand-off of the release that the Makefile names, both read-back checks and both reports (2 h 56 min in run release-1.1) |
 | `make report-paths` | the three worst setup and hold paths of every mode of all four configurations, and the worst slack of each group of slice pins, after a sign-off |
 
 The project needs the installed `signoff` command, which is its sign-off:
