@@ -256,8 +256,43 @@ follows:
   the released specification's bound under heavy traffic to one channel,
   and a slice to stop sending to that channel in rare cases.
 
-The mended layouts are signed off at both grades (run signoff-mend-3), but
-no release of them has been made, so no hand-off of them is labelled.
+Release 1.2 mends all four.
+
+Release 1.2
+-----------
+
+Release 1.2 is the hand-off of run release-1.2, which ``make release``
+rebuilt from a clean checkout of commit 466652b (tag ``release-1.2``). It
+carries the mended RTL on new layouts of both levels, signed off by all
+four configurations with the release bars, and the README gives its
+figures. Its ports, registers and timing views keep the names of release
+1.1, and *Interface* states the mended behaviour. What release 1.1 leaves
+open holds for release 1.2 as well, with the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - what it means for you
+   * - DRC on sampled windows
+     - Each sign-off run of release-1.2 drew 36 of the slice's 120 windows
+       and 292 of the top's 1,458 with the default seed. Further draws on
+       the same layouts (run drc-seeds-8) checked samples of the same size
+       with seeds 2 and 3. Every window checked was free of markers beyond
+       those that the kit's stock blocks show. Take only each draw's own
+       sample as checked, and run your chip DRC over the whole block.
+   * - flat hold at FF
+     - Flat timing across the hierarchy passes hold at FF with +8.7 ps at
+       both grades (run release-1.2), the same as the top's own worst hold,
+       so the near-zero margin of release 1.1 is gone. Time the block flat
+       (both netlists and both SPEF files) in your chip hold analysis where
+       you can.
+   * - ``sts_idle`` as the slices leave reset
+     - ``STATUS.idle`` can show 1 for one ``clk_mp`` cycle as the slices
+       leave reset, whatever ``CTRL.drain`` is (*Interface*, section
+       *Registers*), so do not take a single read at that moment as a sign
+       that the slices are drained.
 
 Floorplan at chip level
 -----------------------

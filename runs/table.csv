@@ -87,3 +87,8 @@ ci-17,2026-12-23,ecfe709,both,CI from a clean clone with an empty home (pass in 
 signoff-mend-3,2026-12-23,2e20eeb,morlaix_slice,make signoff: SIGNOFF PASS at 900 MHz and 1.0 GHz (mutants 30 of 30),5.2,0,13.5,0,0,10905,29642,runs/mend-1.rst
 signoff-mend-3,2026-12-23,2e20eeb,morlaix,"make signoff: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7), own checks pass",10.7,0,8.7,0,0,142581,29554,runs/mend-1.rst
 ci-18,2026-12-23,8d4dafc,both,CI from a clean clone with an empty home (pass in 284 s),,,,,,,,runs/mend-1.rst
+ci-19,2026-12-23,466652b,both,CI from a clean clone with an empty home (pass in 319 s),,,,,,,,runs/release-1.2.rst
+release-1.2,2026-12-23,466652b,morlaix_slice,make release: SIGNOFF PASS at 900 MHz and 1.0 GHz (release pass),5.2,0,13.5,0,0,10905,29642,runs/release-1.2.rst
+release-1.2,2026-12-23,466652b,morlaix,make release: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7) (release pass),10.7,0,8.7,0,0,142581,29554,runs/release-1.2.rst
+drc-seeds-8,2026-12-23,466652b,morlaix_slice,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.2.rst
+drc-seeds-8,2026-12-23,466652b,morlaix,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.2.rst

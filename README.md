@@ -20,38 +20,41 @@ top's logic in the south band. The slice after routing is in
 
 ## Status
 
-The RTL was mended after release 1.1: the L2 ports no longer open for a
-cycle when the slices leave reset with the drain bit set or before the
-written hash masks are loaded after a `clk_mp` reset, a refused group is
-offered again in a round robin over group numbers with a stated bound on
-its wait, and `STATUS` never shows `bist_done` without the final
-`bist_fail` (*Plan*, section *RTL freeze*, and `runs/mend-1.rst`). Run
-signoff-mend-3 (`make signoff` of commit 2e20eeb from a clean checkout and
-an empty build folder, nothing else running) rebuilt both levels and
-signed them off at both speed grades, and the project's own checks passed:
+Release 1.2 is commit 466652b (tag `release-1.2`). Run release-1.2
+(`make release` from a clean checkout and an empty build folder, nothing
+else running, `runs/release-1.2.rst`) rebuilt both levels, signed them off
+with the release bars at both speed grades, passed the project's own
+checks, and wrote and read back the labelled hand-off:
 
     SIGNOFF PASS morlaix_slice: 29 passed
     SIGNOFF PASS morlaix_slice-1ghz: 29 passed
     SIGNOFF PASS morlaix: 30 passed
     SIGNOFF PASS morlaix-1ghz: 30 passed
     check-flat-timing: PASS at 900mhz 1ghz
+    RELEASE PASS release-1.2
 
-The figures below are from run signoff-mend-3 (commit 2e20eeb). Later
-commits change documents and run records only. This layout is signed off
-but not released: no hand-off of it has been labelled, and the release bars
-(`--release`) were not run on it.
+Release 1.2 carries the RTL mends made after release 1.1: the L2 ports no
+longer open for a cycle when the slices leave reset with the drain bit set
+or before the written hash masks are loaded after a `clk_mp` reset, a
+refused group is offered again in a round robin over group numbers with a
+stated bound on its wait, and `STATUS` never shows `bist_done` without the
+final `bist_fail` (*Plan*, section *RTL freeze*, and `runs/mend-1.rst`).
 
-Release 1.1 is commit 918a497 (tag `release-1.1`), signed off at both
-grades by run release-1.1 (`runs/release-1.1.rst`), and release 1.0 is
-commit 9ace648 (tag `release-1.0`). Both stay buildable from their tags and
-carry the RTL faults mended since.
+The figures below are from run signoff-mend-3 (`make signoff` of commit
+2e20eeb), and run release-1.2 gave the same figures on commit 466652b,
+which differs from 2e20eeb only in documents and the release number. Later
+commits change documents and run records only.
+
+Release 1.1 is commit 918a497 (tag `release-1.1`, run release-1.1) and
+release 1.0 is commit 9ace648 (tag `release-1.0`). Both stay buildable from
+their tags and carry the RTL faults mended since.
 
 | target | limit | 900 MHz | 1.0 GHz | met |
 |---|---|---|---|---|
 | clk_mp setup at SS, every mode, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +5.2 ps; top +121.7 ps | slice +5.2 ps; top +10.7 ps | yes |
 | hold at FF, every mode, 8 ps uncertainty | slack >= 0 | slice +13.5 ps; top +8.7 ps | slice +13.5 ps; top +8.7 ps | yes |
 | flat timing across the hierarchy, SS setup / FF hold, worst mode | slack >= 0, judged unrounded | setup +118.7 ps; hold +8.7 ps | setup +7.7 ps; hold +8.7 ps | yes |
-| static IR drop at peak power | slice 0.8%, top 1.6% per rail (3% at 1.25 times peak) | slice 0.23%; top VDD_SW 0.94%, VSS 0.83%, VDD 0.47% | slice 0.26%; top VDD_SW 1.01%, VSS 0.89%, VDD 0.52% | yes (SRAM power an estimate) |
+| static IR drop at peak power | slice 0.8%, top 1.6% per rail (3% at 1.25 times peak) | slice 0.24%; top VDD_SW 0.94%, VSS 0.83%, VDD 0.47% | slice 0.26%; top VDD_SW 1.01%, VSS 0.89%, VDD 0.52% | yes (SRAM power an estimate) |
 | power at the workload | no limit (estimate) | slice 48.9 mW; whole block 398.2 mW | slice 52.5 mW; whole block 428.0 mW | not a target |
 | run (commit) | | signoff-mend-3 (2e20eeb) | signoff-mend-3 (2e20eeb) | |
 
@@ -85,13 +88,11 @@ model-2), the RTL of both levels with the four mends and their review
 (*Design review*, rows D1 to D4 and V1 to V7), the testbench (all twelve
 runs pass; coverage and both mutant draws pass), the constraints of every
 mode at both grades, both layouts closed at 1.0 GHz and signed off at both
-grades, release 1.0 and release 1.1. `signoff/pending` is empty, because no
+grades, and releases 1.0, 1.1 and 1.2. `signoff/pending` is empty, because no
 check fails on these layouts.
 
 Open, each with its reason:
 
-- The mended layout is not released. A release would add the hand-off of
-  these layouts, their read-back checks and reports, and the release bars.
 - The latency bound of *Interface*, section *Ordering* (the age limit plus
   118,865 cycles at any load), is a worst case derived from the design, and
   the bench checks it only for the traffic that it drives, far below it.
@@ -103,9 +104,9 @@ Open, each with its reason:
   slice 4's descriptor clock gate stuck at 1, which changes no output by
   reasoning but is not proved (see *Testbench failures*).
 - DRC is judged on sampled windows of 10 um: 36 of the slice's 120 windows
-  and 292 of the top's 1,458, one draw of each level in this run. The
-  further draws of run drc-seeds-7 were of the release 1.1 layouts, not of
-  these.
+  and 292 of the top's 1,458 in each draw. Each level of release 1.2 got
+  three draws (run release-1.2 and run drc-seeds-8), and the rest of each
+  die is unchecked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The weaknesses listed in *Testbench failures*, among them the power-control
@@ -144,7 +145,7 @@ running, it took 4 min 44 s and passed (run ci-18).
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make model` | the two protocol models (installs rumur) |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of all four configurations, then `make checks` (48 minutes in run signoff-mend-2) |
-| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of all four configurations, `make checks`, the hand-off of the release that the Makefile names, both read-back checks and both reports (2 h 56 min in run release-1.1) |
+| `make release` | from a clean checkout and an empty build folder: both levels to GDS, the release bars of all four configurations, `make checks`, the hand-off of the release that the Makefile names, both read-back checks and both reports (1 h 29 min in run release-1.2) |
 | `make report-paths` | the three worst setup and hold paths of every mode of all four configurations, and the worst slack of each group of slice pins, after a sign-off |
 
 The project needs the installed `signoff` command, which is its sign-off:
