@@ -216,3 +216,7 @@ CI
 Run ci-19: ``.ci/run`` in a clean clone of commit 466652b, the release
 commit, with an empty home folder and nothing else running, passed in
 319 s.
+
+Run ci-20: the same in a clean clone of commit 07865cf, which adds this
+record and document changes only, passed in 324 s with nothing else
+running.

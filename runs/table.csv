@@ -92,3 +92,4 @@ release-1.2,2026-12-23,466652b,morlaix_slice,make release: SIGNOFF PASS at 900 M
 release-1.2,2026-12-23,466652b,morlaix,make release: SIGNOFF PASS at 900 MHz (+121.7) and 1.0 GHz (+10.7) (release pass),10.7,0,8.7,0,0,142581,29554,runs/release-1.2.rst
 drc-seeds-8,2026-12-23,466652b,morlaix_slice,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.2.rst
 drc-seeds-8,2026-12-23,466652b,morlaix,"DRC only (draws 2 and 3 of windows)",,,,,0,,,runs/release-1.2.rst
+ci-20,2026-12-23,07865cf,both,CI from a clean clone with an empty home (pass in 324 s),,,,,,,,runs/release-1.2.rst
