@@ -278,8 +278,9 @@ open holds for release 1.2 as well, with the changes below.
    * - DRC on sampled windows
      - Each sign-off run of release-1.2 drew 36 of the slice's 120 windows
        and 292 of the top's 1,458 with the default seed. Further draws on
-       the same layouts (run drc-seeds-8) checked samples of the same size
-       with seeds 2 and 3. Every window checked was free of markers beyond
+       the same layouts checked samples of the same size: the slice's with
+       seeds 2 to 7 and the top's with seeds 2 to 5 (runs drc-seeds-8 and
+       drc-seeds-9). Every window checked was free of markers beyond
        those that the kit's stock blocks show. Take only each draw's own
        sample as checked, and run your chip DRC over the whole block.
    * - flat hold at FF

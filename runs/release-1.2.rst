@@ -200,8 +200,60 @@ on this run's build after it ended, each with ``signoff run --only drc
      - 4,189
 
 The four draws ran side by side, the slice's with 3 threads each and the
-top's with 4. The draws overlap by an amount that no report gives, so take
-only each draw's own sample as checked.
+top's with 4.
+
+A second set of draws (run drc-seeds-9) followed on the same build: the
+slice with seeds 4 to 7 on 2 threads each, and the top with seeds 4 and 5
+on 5 threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - result
+     - markers in rules that stock blocks break too
+     - time (s)
+   * - slice
+     - seed 4
+     - 36 of 120
+     - pass
+     - 13,879 in 10 rules
+     - 748
+   * - slice
+     - seed 5
+     - 36 of 120
+     - pass
+     - 14,522 in 11 rules
+     - 739
+   * - slice
+     - seed 6
+     - 36 of 120
+     - pass
+     - 14,754 in 11 rules
+     - 744
+   * - slice
+     - seed 7
+     - 36 of 120
+     - pass
+     - 13,571 in 11 rules
+     - 730
+   * - top
+     - seed 4
+     - 292 of 1,458
+     - pass
+     - 983,389 in 19 rules
+     - 3,463
+   * - top
+     - seed 5
+     - 292 of 1,458
+     - pass
+     - 1,017,593 in 19 rules
+     - 3,435
+
+The draws overlap by an amount that no report gives, so take only each
+draw's own sample as checked.
 
 Not run or not checked
 ----------------------

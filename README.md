@@ -104,9 +104,11 @@ Open, each with its reason:
   slice 4's descriptor clock gate stuck at 1, which changes no output by
   reasoning but is not proved (see *Testbench failures*).
 - DRC is judged on sampled windows of 10 um: 36 of the slice's 120 windows
-  and 292 of the top's 1,458 in each draw. Each level of release 1.2 got
-  three draws (run release-1.2 and run drc-seeds-8), and the rest of each
-  die is unchecked.
+  and 292 of the top's 1,458 in each draw. The slice of release 1.2 got
+  seven draws and the top five (runs release-1.2, drc-seeds-8 and
+  drc-seeds-9), all passing. The draws overlap, and no report counts the
+  windows that they checked together, so only each draw's own sample is
+  checked.
 - The SRAM figures are estimates, because the kit's SRAM has a typical-only
   timing view and no layout.
 - The weaknesses listed in *Testbench failures*, among them the power-control
