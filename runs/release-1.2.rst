@@ -272,3 +272,6 @@ commit, with an empty home folder and nothing else running, passed in
 Run ci-20: the same in a clean clone of commit 07865cf, which adds this
 record and document changes only, passed in 324 s with nothing else
 running.
+
+Run ci-21: the same in a clean clone of commit 326f192, which adds the
+records of run drc-seeds-9, passed in 369 s with nothing else running.
