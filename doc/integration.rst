@@ -289,11 +289,6 @@ open holds for release 1.2 as well, with the changes below.
        so the near-zero margin of release 1.1 is gone. Time the block flat
        (both netlists and both SPEF files) in your chip hold analysis where
        you can.
-   * - ``sts_idle`` as the slices leave reset
-     - ``STATUS.idle`` can show 1 for one ``clk_mp`` cycle as the slices
-       leave reset, whatever ``CTRL.drain`` is (*Interface*, section
-       *Registers*), so do not take a single read at that moment as a sign
-       that the slices are drained.
 
 Floorplan at chip level
 -----------------------
