@@ -275,3 +275,6 @@ running.
 
 Run ci-21: the same in a clean clone of commit 326f192, which adds the
 records of run drc-seeds-9, passed in 369 s with nothing else running.
+
+Run ci-22: the same in a clean clone of commit 16c6c87, a change to the
+integration notes only, passed in 372 s with nothing else running.

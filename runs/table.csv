@@ -96,3 +96,4 @@ ci-20,2026-12-23,07865cf,both,CI from a clean clone with an empty home (pass in 
 drc-seeds-9,2026-12-23,466652b,morlaix_slice,"DRC only (draws 4 to 7 of windows)",,,,,0,,,runs/release-1.2.rst
 drc-seeds-9,2026-12-23,466652b,morlaix,"DRC only (draws 4 and 5 of windows)",,,,,0,,,runs/release-1.2.rst
 ci-21,2026-12-23,326f192,both,CI from a clean clone with an empty home (pass in 369 s),,,,,,,,runs/release-1.2.rst
+ci-22,2026-12-23,16c6c87,both,CI from a clean clone with an empty home (pass in 372 s),,,,,,,,runs/release-1.2.rst
