@@ -83,3 +83,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# Stream detector at the top of the line address range
+[[extra_bench]]
+top = "morlaix_stream_tb"
+files = ["tests/morlaix_stream_tb.sv"]
+plusargs = ["+seed=1"]
