@@ -97,3 +97,7 @@ drc-seeds-9,2026-12-23,466652b,morlaix_slice,"DRC only (draws 4 to 7 of windows)
 drc-seeds-9,2026-12-23,466652b,morlaix,"DRC only (draws 4 and 5 of windows)",,,,,0,,,runs/release-1.2.rst
 ci-21,2026-12-23,326f192,both,CI from a clean clone with an empty home (pass in 369 s),,,,,,,,runs/release-1.2.rst
 ci-22,2026-12-23,16c6c87,both,CI from a clean clone with an empty home (pass in 372 s),,,,,,,,runs/release-1.2.rst
+bench-base,2026-12-24,fbbea04,morlaix,"lock, design, bench, coverage, mutants",,,,,,,,runs/stream-bench.rst
+bench-stream,2026-12-24,712c572,morlaix,"lock, design, bench, coverage, mutants with the stream testbench",,,,,,,,runs/stream-bench.rst
+fault,2026-12-24,712c572,morlaix,"bench, mutants on a copy with a 39-bit next line address (fails, as it should)",,,,,,,,runs/stream-bench.rst
+stream-fault-sim,2026-12-24,cfe7f78,morlaix,"stream testbench alone, clean and with the fault (fails, as it should)",,,,,,,,runs/stream-bench.rst

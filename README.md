@@ -86,7 +86,9 @@ and check is kept.
 Closed: the specification and its review, the protocol models (run
 model-2), the RTL of both levels with the four mends and their review
 (*Design review*, rows D1 to D4 and V1 to V7), the testbench (all twelve
-runs pass; coverage and both mutant draws pass), the constraints of every
+runs pass; coverage and both mutant draws pass), the stream testbench,
+which the top's coverage and mutant checks also run (run bench-stream), the
+constraints of every
 mode at both grades, both layouts closed at 1.0 GHz and signed off at both
 grades, and releases 1.0, 1.1 and 1.2. `signoff/pending` is empty, because no
 check fails on these layouts.
@@ -124,7 +126,9 @@ The test command, which CI runs, is
     make -k ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of both levels at 900 MHz, the lock check of the two 1.0 GHz configurations,
+of both levels at 900 MHz (the top's coverage and mutant checks also run the
+stream testbench, `tests/morlaix_stream_tb.sv`, which sends streams at the
+top of the line address range), the lock check of the two 1.0 GHz configurations,
 the slice flow through detailed placement with the equivalence check of the
 placed netlist against the RTL, the early sign-off of both levels at
 1.0 GHz, the grade that the flow closes at (which takes the slice through
