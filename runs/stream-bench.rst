@@ -73,3 +73,16 @@ Not run or not checked
   the sign-off command reads it.
 - The stand-alone simulator runs used behavioural models of the kit cells
   that the RTL instantiates, written into the build folder and not kept.
+
+ci-23
+-----
+
+CI from a clean clone of commit c1ab730 with an empty home passed in
+465 s. The top's mutant check ran the stream testbench (``BENCH PASS``) and
+took 455 s, against 271 s for the slice's. Its lines:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  mutants      2 of 2 items passed, 455 s

@@ -101,3 +101,4 @@ bench-base,2026-12-24,fbbea04,morlaix,"lock, design, bench, coverage, mutants",,
 bench-stream,2026-12-24,712c572,morlaix,"lock, design, bench, coverage, mutants with the stream testbench",,,,,,,,runs/stream-bench.rst
 fault,2026-12-24,712c572,morlaix,"bench, mutants on a copy with a 39-bit next line address (fails, as it should)",,,,,,,,runs/stream-bench.rst
 stream-fault-sim,2026-12-24,cfe7f78,morlaix,"stream testbench alone, clean and with the fault (fails, as it should)",,,,,,,,runs/stream-bench.rst
+ci-23,2026-12-24,c1ab730,both,CI from a clean clone with an empty home (pass in 465 s),,,,,,,,runs/stream-bench.rst
