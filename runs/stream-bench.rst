@@ -86,3 +86,16 @@ took 455 s, against 271 s for the slice's. Its lines:
    PASS  bench        16 of 16 items passed, 174 s
    PASS  coverage     3 of 3 items passed, 217 s
    PASS  mutants      2 of 2 items passed, 455 s
+
+bench-stream-2
+--------------
+
+The stream testbench then took its register numbers from the reference
+package and its credits from the main testbench's channel model, which also
+checks that each channel has room, in place of its own copies. The top's
+lock, design, bench, coverage and mutant checks passed again in 517 s at
+eight threads, with lines 99.8%, branches 99.3% and mutants 28 of 30 and
+20 of 20, as before. Alone in the simulator the testbench still passed on
+the clean RTL (every request at its limit + 10) and printed the same 16
+error lines and ``BENCH FAIL`` on the copy with the 39-bit next line
+address.

@@ -87,5 +87,5 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 # Stream detector at the top of the line address range
 [[extra_bench]]
 top = "morlaix_stream_tb"
-files = ["tests/morlaix_stream_tb.sv"]
+files = ["tb/morlaix_ref_pkg.sv", "tb/morlaix_channel_model.sv", "tests/morlaix_stream_tb.sv"]
 plusargs = ["+seed=1"]

@@ -4,9 +4,8 @@
 
 module morlaix_stream_tb;
 
-  localparam logic [7:0]  REG_ID = 8'h00;
-  localparam logic [7:0]  REG_AGE = 8'h02;
-  localparam logic [31:0] ID_VALUE = 32'h4D4C_5801;
+  import morlaix_ref_pkg::*;
+
   localparam int RANDOM_LIMIT = 80;
   localparam int STREAM_LIMIT = 240;
 
@@ -32,7 +31,7 @@ module morlaix_stream_tb;
   wire  [7:0]   l2_ready;
   wire  [7:0]   ch_valid;
   wire  [511:0] ch_desc;
-  logic [7:0]   ch_credit = 8'h00;
+  wire  [7:0]   ch_credit;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [7:0]   reg_addr = 8'h00;
@@ -106,25 +105,24 @@ module morlaix_stream_tb;
 
   always @(posedge clk_mp) cycle <= cycle + 1;
 
-  // Port and channel models, all on the falling edge of clk_mp. A transfer
-  // seen in mid-cycle completes at the next rising edge, so both ends count
-  // that edge, as cycle + 1.
+  // Channel controllers of the main testbench, which also check room
+  morlaix_channel_model channels (
+    .clk_mp    (clk_mp),
+    .rst_mp_n  (rst_mp_n),
+    .cycle     (cycle),
+    .ch_valid  (ch_valid),
+    .ch_credit (ch_credit)
+  );
+
+  // Ports and departures, on the falling edge of clk_mp. A transfer seen in
+  // mid-cycle completes at the next rising edge, so both ends count that
+  // edge, as cycle + 1.
   logic [63:0] port_queue[8][$];
   bit          taking[8] = '{default: 1'b0};
   longint      taken_at[logic [63:0]];
   longint      left_at[logic [63:0]];
-  logic [7:0]  credit_due = 8'h00;
 
   always @(negedge clk_mp) begin
-    // Return one credit in the cycle after each request
-    if (!rst_mp_n) begin
-      ch_credit = 8'h00;
-      credit_due = 8'h00;
-    end else begin
-      ch_credit = credit_due;
-      credit_due = ch_valid;
-    end
-
     // Note each request on a channel
     for (int c = 0; c < 8; c++) begin
       if (ch_valid[c] === 1'b1) note_departure(c, ch_desc[64*c +: 64]);
@@ -275,6 +273,8 @@ module morlaix_stream_tb;
       end
     join_none
 
+    // Return each credit in the cycle after its request
+    channels.latency = 1;
     start_block();
 
     // Last line of a row with address bit 39 set
@@ -291,6 +291,7 @@ module morlaix_stream_tb;
 
     if (taken_at.num() != 48 || left_at.num() != 48)
       fail($sformatf("%0d requests taken and %0d sent, expected 48 of each", taken_at.num(), left_at.num()));
+    errors += channels.errors;
     $display("test: %0d errors at cycle %0d", errors, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
