@@ -99,3 +99,10 @@ eight threads, with lines 99.8%, branches 99.3% and mutants 28 of 30 and
 the clean RTL (every request at its limit + 10) and printed the same 16
 error lines and ``BENCH FAIL`` on the copy with the 39-bit next line
 address.
+
+ci-24
+-----
+
+CI from a clean clone of commit ec990ba with an empty home passed in
+482 s, with the mended stream testbench in the top's coverage and mutant
+checks.

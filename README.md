@@ -135,8 +135,8 @@ placed netlist against the RTL, the early sign-off of both levels at
 routing for its views), and the floorplan check. It runs these targets in
 one make with three jobs, and prints each target's output in one piece when
 it ends. From a clean
-checkout of commit c1ab730, with an empty home folder and nothing else
-running, it took 7 min 45 s and passed (run ci-23).
+checkout of commit ec990ba, with an empty home folder and nothing else
+running, it took 8 min 2 s and passed (run ci-24).
 
 | command | what it does |
 |---|---|
