@@ -102,5 +102,5 @@ bench-stream,2026-12-24,712c572,morlaix,"lock, design, bench, coverage, mutants 
 fault,2026-12-24,712c572,morlaix,"bench, mutants on a copy with a 39-bit next line address (fails, as it should)",,,,,,,,runs/stream-bench.rst
 stream-fault-sim,2026-12-24,cfe7f78,morlaix,"stream testbench alone, clean and with the fault (fails, as it should)",,,,,,,,runs/stream-bench.rst
 ci-23,2026-12-24,c1ab730,both,CI from a clean clone with an empty home (pass in 465 s),,,,,,,,runs/stream-bench.rst
-bench-stream-2,2026-12-24,ec990ba,morlaix,"lock, design, bench, coverage, mutants with the stream testbench on the shared package and channel model",,,,,,,,runs/stream-bench.rst
+bench-stream-2,2026-12-24,ec990ba,morlaix,"lock, design, bench, coverage, mutants with the stream testbench on the reference package and channel model",,,,,,,,runs/stream-bench.rst
 ci-24,2026-12-24,ec990ba,both,CI from a clean clone with an empty home (pass in 482 s),,,,,,,,runs/stream-bench.rst
